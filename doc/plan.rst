@@ -1,0 +1,383 @@
+Clarence-PDM specification
+==========================
+
+Clarence-PDM removes the carrier phase and the polarization rotation from one lane of a
+self-homodyne coherent receiver. Every cycle of the compute clock ``clk`` it takes 16
+dual-polarization samples from the upstream receive DSP and returns 16 corrected samples to
+the FEC decoder, at 941 ps, which is 17 GS/s per polarization. The far transmitter adds a
+pilot tone to its X polarization. We track that tone to estimate the inverse Jones matrix and
+the carrier phase, and apply both, together with a subtraction of the tone, to a delayed copy
+of the samples.
+
+The macro has two levels. ``pdm_top`` holds the input feeder, the delay buffer with eight
+128x64 two-port SRAMs, the tone estimator, the Jones tracker, the carrier unit, the delay
+loop and the AHB-Lite control. ``pdm_tile`` is a hardened partition placed eight times. Tile
+``k`` processes lanes ``2k`` and ``2k+1``. Ports and registers are listed in
+:doc:`interface`.
+
+Number formats
+--------------
+
+All values are two's-complement integers. We write
+
+* ``asr(v, k)`` for ``floor(v / 2**k)``, an arithmetic shift right;
+* ``rne(v, k)`` for ``v / 2**k`` rounded to the nearest integer, ties to the even one;
+* ``sat(v, n)`` for ``v`` clamped to ``[-2**(n-1), 2**(n-1) - 1]``;
+* ``conj(z)`` for the complex conjugate, and products of complex values in full.
+
+Every product and every sum below is exact. Widths are chosen so that no intermediate result
+can overflow. Only the steps that say ``asr``, ``rne`` or ``sat`` lose information.
+
+Samples are 8-bit I and Q. The coefficient width ``COEF_WIDTH`` (written ``CW``) is a
+parameter of the package ``pdm_pkg``. It may be 8 to 11. Coefficients carry ``CF = CW - 2``
+fraction bits, so their range is [-2, 2). The tone amplitude has the same format, in units of
+16 sample LSBs, so its range is plus or minus 32 LSBs.
+
+Sample ``j`` of a word (0 is the earliest) occupies bits ``32*j +: 32`` as X I, X Q, Y I and
+Y Q from the low byte up.
+
+Tone table and phase
+~~~~~~~~~~~~~~~~~~~~
+
+Phases are 16-bit, with ``2**16`` for a full turn. The quarter-wave table has 1,024 entries
+
+``S[a] = round(511 * sin(pi * (2a + 1) / 4096))``,  a = 0 to 1023,
+
+which lie in 0 to 511. The half-step offset makes the four quadrants exact mirrors. A phase
+``p`` gives its quadrant ``Q = p[15:14]`` and the address ``a = p[13:4]``. The low four bits
+are not used. ``trig(p) = (c, s)`` is
+
+=====  ==================  ==================
+Q      c                   s
+=====  ==================  ==================
+0      ``S[1023 - a]``     ``S[a]``
+1      ``-S[a]``           ``S[1023 - a]``
+2      ``-S[1023 - a]``    ``-S[a]``
+3      ``S[a]``            ``-S[1023 - a]``
+=====  ==================  ==================
+
+``c`` and ``s`` are 10-bit signed values that stand for ``c / 512`` and ``s / 512``.
+
+``F`` is the tone step, the register ``TONE_STEP`` as the compute domain holds it. The pilot
+of sample number ``n`` has the phase ``F * n mod 2**16``.
+
+Data path
+---------
+
+The pipeline advances at every edge of ``clk`` and never stalls. We number the input words
+by the edge that captures them. The compute reset ends with edge 0, in the sense that the
+first edge at which the synchronized reset is inactive captures word 0. Word ``W`` holds the
+samples ``n = 16W + j``. Counters of words and samples wrap at their width, 16 bits for
+``n``.
+
+Offset and lanes
+~~~~~~~~~~~~~~~~
+
+The buffer offset ``D`` is 0 to 2,000 samples. It is split into ``q = D / 16`` words and
+``r = D mod 16`` lanes. Output sample ``m`` of the stream is input sample ``m - D - 208``,
+so the data latency is 13 cycles beyond the programmed offset. The limit is 20.
+
+==============================================  ======  =========
+stage                                           cycles  edge
+==============================================  ======  =========
+input register                                  1       ``W``
+SRAM write                                      1       ``W + 1``
+SRAM read, which registers its address          1       ``W + 2 + q``
+read registers ``cur`` and ``prev``             1       ``W + 3 + q``
+alignment, two levels of 2:1 muxes a cycle      2       ``W + 5 + q``
+launch register, pass-through to every tile     1       ``W + 6 + q``
+tile input register                             1       ``W + 7 + q``
+rotator, tone subtraction, rounding, output     5       ``W + 12 + q``
+total                                           13
+==============================================  ======  =========
+
+The edge column is for the lanes ``j >= r``. A word launched at edge ``L`` reaches
+``out_data`` in the cycle after edge ``L + 6``.
+
+Feeder and delay buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register captures ``in_data`` and ``in_valid`` at every edge. At the next edge the
+word is written into entry ``W mod 128`` of all eight SRAMs. SRAM ``k`` stores lanes ``2k``
+and ``2k+1``. A 128-entry flag array in flops stores ``in_valid`` beside each entry. The
+compute reset clears every flag, so an entry that was never written reads as invalid.
+
+At every edge ``e`` the buffer reads one entry, the same in all SRAMs, for the word
+``X = e - 2 - q``, where ``q`` belongs to the offset ``D`` in force at that edge. The read
+data and flag go to the register ``cur``, while ``cur`` moves on to ``prev``. The offset,
+``X`` and ``F`` move on with the data.
+
+Output lane ``j`` of the aligned word takes input lane ``j - r`` of ``cur`` when ``j >= r``,
+and lane ``j - r + 16`` of ``prev`` otherwise. The aligned word is valid when the flag of
+``cur`` is set, the flag of ``prev`` is set or ``r`` is 0, and the offset did not change at
+the read edge of ``cur``. The input sample of its lane 0 is ``n0 = 16X - r``, and its phase is
+``F * n0 mod 2**16``, with ``F`` as it stood at the read edge.
+
+The word written at edge ``W + 1`` is read no earlier than edge ``W + 2``. At ``D = 2000`` the
+oldest word needed is ``X - 1 = e - 128``. Its entry is overwritten by word ``e`` at edge
+``e + 1``, after ``prev`` took it at edge ``e``. Entry ``e - 127`` of ``cur`` is rewritten at
+edge ``e + 2``. So 128 entries cover every offset from 0 to 2,000, with at least one cycle
+between writing and reading any entry.
+
+Any change of ``D`` is a realignment. The one word whose ``cur`` was read at the first edge of
+the new offset leaves invalid, because its ``prev`` came from the old offset. Since every word
+reads a single entry, a change of any size needs no extra read.
+
+Launch and broadcast
+~~~~~~~~~~~~~~~~~~~~
+
+The launch register holds the aligned word, its valid flag, and the coefficient bundle of the
+carrier unit: four complex coefficients ``C11``, ``C12``, ``C21``, ``C22``, the complex tone
+amplitude ``T``, the tone phase, the tone step and a load strobe. The bundle is loaded every
+fourth cycle, with the strobe high in the cycle that follows. Its tone phase is the lane-0
+phase of the word launched at the same edge, and its step is ``F``.
+
+Lanes 0 to 7 go west and lanes 8 to 15 east. Each side is a 256-bit bus in which the lanes of
+the innermost tile are the low 64 bits. Every tile takes its own 64 bits and drives the rest
+out on ``pass_data``, shifted down, so the next tile outward finds its own lanes at the
+bottom. The bundle passes through every tile unchanged. There is no register on this route,
+so every tile captures the same word and bundle at the same edge.
+
+Tile
+~~~~
+
+At each edge the tile input register captures ``in_data[63:0]`` and ``in_valid``. When
+``coef_load`` is high the coefficient register captures the bundle at the same edge. A word
+is processed with the coefficient set that the register holds after the edge that captured
+the word.
+
+The tile keeps a 16-bit phase ``p0`` for its lane ``2k`` and a step ``f``, with
+``k = tile_index``. At an edge with ``coef_load``, ``f`` takes ``coef_step`` and ``p0`` takes
+``coef_phase + 2k * coef_step``. At other edges ``p0`` advances by ``16 * f``. The phase of
+lane ``2k + 1`` is ``p0 + f``. Both are taken modulo ``2**16`` and belong to the word that the
+input register holds after the same edge.
+
+For each of its two samples ``(x, y)`` the tile computes
+
+* ``ux = C11 * x + C12 * y`` and ``uy = C21 * x + C22 * y``, which carry ``CF`` fraction bits;
+* ``(c, s) = trig(p)`` with the lane's phase ``p``, and the tone
+  ``t = 16 * T * (c + j s)``, which carries ``CF + 9`` fraction bits;
+* ``X = ux * 2**9 - t`` and ``Y = uy``;
+* the output ``sat(rne(X, CF + 9), 8)`` and ``sat(rne(Y, CF), 8)`` for each real part.
+
+The output register holds the two results and the valid flag five edges after the input
+register. ``out_data`` uses the sample layout of the input.
+
+Tone estimator
+--------------
+
+The estimator correlates lane 0 of every input word against the pilot. For word ``W`` it
+forms ``(c, s) = trig(F * 16W mod 2**16)`` with ``F`` as it stood before edge ``W - 1``, and
+from the lane's samples ``x`` and ``y``
+
+``px = x * (c - j s)`` and ``py = y * (c - j s)``,
+
+18-bit complex values registered at edge ``W + 1`` with the word's valid flag. At edge
+``W + 2`` a valid product updates the averages
+
+``Ax = Ax + asr(16 * px - Ax, K)`` and ``Ay = Ay + asr(16 * py - Ay, K)``
+
+separately for real and imaginary parts, with 24-bit registers and ``K = AVG_SHIFT``. An
+invalid word leaves them as they are. The compute reset clears them.
+
+Jones tracker and carrier unit
+------------------------------
+
+An update starts at every edge ``u`` that captures a word with ``u mod 4 = 3``. The tracker
+holds the inverse ``W = [[a, b], [-conj(b), conj(a)]]`` in SU(2), as the pair ``(a, b)`` of
+16-bit complex values with 14 fraction bits. The compute reset and the ``RESTART`` command
+set ``a = 1`` and ``b = 0``. ``W11 = a`` is complex, and neither its sign nor its phase is
+constrained.
+
+The update computes, from the averages and ``(a, b)`` as they stand before edge ``u``,
+
+* ``cx = sat(asr(Ax, 4), 16)`` and ``cy = sat(asr(Ay, 4), 16)``, for each part;
+* ``vx = asr(a * cx + b * cy, 14)`` and ``vy = asr(conj(a) * cy - conj(b) * cx, 14)``,
+  19-bit complex values;
+* the carrier phase ``psi``, the angle of ``vx`` by CORDIC vectoring, as below;
+* ``(cp, sp) = trig(-psi mod 2**16)``, so that ``e = cp + j sp`` is ``exp(-j psi)``;
+* with ``(a, b)`` as they stand before edge ``u + 10``, the coefficients
+  ``C11 = e * a``, ``C12 = e * b``, ``C21 = -e * conj(b)`` and ``C22 = e * conj(a)``, each
+  part ``sat(rne(., 23 - CF), CW)``;
+* the tone amplitude ``T``, each part ``sat(rne(e * vx, 22 - CF), CW)``.
+
+The bundle enters the launch register at edge ``u + 11`` and the tile coefficient registers at
+edge ``u + 12``.
+
+CORDIC vectoring
+~~~~~~~~~~~~~~~~
+
+Start from ``(x, y) = vx``. If ``x < 0`` the vector turns by half a turn first:
+``(x, y, z) = (-x, -y, 32768)``, otherwise ``z = 0``. Then for ``i = 0`` to 11, with
+``d = 1`` if ``y >= 0`` and ``d = -1`` otherwise,
+
+``x, y, z = x + d * asr(y, i), y - d * asr(x, i), z + d * A[i]``
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``, the arctangents of
+``2**-i`` in phase units. ``x`` and ``y`` are 22 bits wide, which the gain of 1.65 cannot
+overflow. ``psi = z mod 2**16``. The twelve iterations match the twelve phase bits that the
+table uses. Two iterations take one cycle.
+
+LMS step
+~~~~~~~~
+
+When ``TRACK_EN`` is set, each update also moves the inverse towards the state in which the
+tone leaves nothing in Y. With ``vx`` and ``vy`` of the update and ``M = MU_SHIFT``:
+
+* ``beta = asr(vx * conj(vy), M)`` for each part, then ``sat(., 16)``;
+* ``a1 = a - asr(beta * conj(b), 14)`` and ``b1 = b + asr(beta * conj(a), 14)``, with
+  ``(a, b)`` as they stand after edge ``u + 1``;
+* ``n = |a1|**2 + |b1|**2``, with 28 fraction bits, and ``g = asr(3 * 2**28 - n, 14)``;
+* ``a = sat(asr(a1 * g, 15), 16)`` and ``b = sat(asr(b1 * g, 15), 16)``, per part, at
+  edge ``u + 5``.
+
+The step is a small rotation in SU(2) followed by one Newton step of normalization, so the
+inverse stays unitary however far the polarization turns. No update is lost, because the
+next one reads ``(a, b)`` after edge ``u + 5``.
+
+Carrier latency
+~~~~~~~~~~~~~~~
+
+==============================================  ======
+stage                                           cycles
+==============================================  ======
+input register, correlation against the table   2
+averaging                                       1
+wait for the next update, at worst              3
+inverse applied to the averages                 2
+CORDIC, twelve iterations at two a cycle        6
+sine and cosine of the phase                    2
+fold into the coefficients, launch register     2
+pass-through to the tile coefficient register   1
+total                                           19
+==============================================  ======
+
+We count the cycles from the edge that captures a word to the edge at which the farthest
+tile's coefficient register first holds a result of it, both included. The word captured at
+edge ``W`` with ``W mod 4 = 1`` waits longest, and reaches the tiles at edge ``W + 18``. The
+limit is 20.
+
+Y phase offset
+~~~~~~~~~~~~~~
+
+The pilot is on X only, so it shows the first column of the channel's Jones matrix. The
+inverse is kept in SU(2), which fixes its second row from the first. Take a channel
+``H = exp(j phi) * U`` with ``U = [[u1, -conj(u2)], [u2, conj(u1)]]`` in SU(2). The tracker
+converges to ``(a, b) = exp(j alpha) * (conj(u1), conj(u2))`` for some ``alpha``, and then
+``C * H = diag(1, exp(-2j alpha))`` with ``alpha = arg(a * u1)``. The carrier phase is
+removed from both polarizations, but Y keeps the phase offset ``-2 alpha``. It follows the
+polarization state and the tracker's own history, and no X-only tone can show it. The
+downstream receiver resolves it together with its usual phase ambiguity.
+
+Delay loop
+----------
+
+The delay loop finds the offset at which the coefficients meet the samples they were
+measured on. It runs only during acquisition, while ``out_valid`` stays low, and then holds
+the offset. The FEC decoder therefore never sees a slip of the stream.
+
+Residual
+~~~~~~~~
+
+A second correlator takes lane 0 of every launched word, with the phase ``R`` that tile 0
+will give it. ``R`` is a copy of the tile phase: at an edge that loads the launch bundle it
+takes the bundle's tone phase and ``S`` takes ``F``, and at other edges ``R`` advances by
+``16 * S``. With ``C11`` and ``C12`` of the launch register,
+
+``m = (C11 * x + C12 * y) * (c - j s)`` with ``(c, s) = trig(R)``,
+
+which carries ``CF + 9`` fraction bits. Three edges after the launch, a valid word updates
+
+``Mr = Mr + asr(asr(m, CF + 5) - Mr, KL)``
+
+per part, with 20-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual. At
+each update the rate average takes the change of the carrier phase,
+
+``dpsi`` = ``psi - psi_previous`` as a 16-bit signed value, and
+``Rt = Rt + asr(64 * dpsi - Rt, KL)`` in 24 bits.
+
+Steps and lock
+~~~~~~~~~~~~~~
+
+A step decision falls every ``2**(LOOP_INTERVAL + 4)`` cycles, counted by a free-running
+timer that restarts with acquisition. At a decision, the direction is
+``sign(Im(Mr)) * sign(Rt)``, with ``sign(0) = 0``. A direction of +1 raises ``D`` by 2, and
+-1 lowers it by 2, within 0 to 2,000. Data that leaves ahead of its estimate shows a residual
+with the sign of the phase rate, so the offset grows.
+
+A decision whose direction is the opposite of the last nonzero one is a reversal. At the
+fourth reversal, or after 256 decisions, acquisition ends and ``D`` holds. ``LOCKED`` shows
+the first, and ``TIMEOUT`` the second.
+
+Acquisition starts from ``D = OFFSET`` when the compute domain applies a register transfer
+that carries the ``ACQUIRE`` command, and when it applies the first transfer after either
+reset. With ``LOOP_EN`` clear there is no acquisition, and ``D`` follows ``OFFSET`` at every
+applied transfer, as an override. ``OFFSET`` values above 2,000 apply as 2,000.
+
+``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
+until the first transfer is applied.
+
+Control
+-------
+
+The AHB-Lite slave runs on ``hclk``. Writes land in shadow registers. A transfer bank carries
+the shadows into the compute domain:
+
+* The fabric side copies the shadows into the bank and toggles ``req`` when ``req`` equals
+  the synchronized ``ack`` and the shadows or a command have changed since the last copy, or
+  a forced transfer is due.
+* The compute side compares the synchronized ``req`` with its ``ack``. On a difference it
+  applies the bank and sets ``ack`` to that ``req``.
+* The bank is held from its copy until the fabric side sees the acknowledge, so the compute
+  side never samples it while it changes.
+
+Each toggle passes a two-flop synchronizer. Status crosses back the same way: the compute
+side loads a snapshot when its ``sreq`` equals the synchronized ``sack`` and toggles
+``sreq``; the fabric side copies the snapshot when they differ and sets ``sack``.
+
+Resets
+~~~~~~
+
+All resets are synchronous. ``rst_n`` enters the compute domain through a two-flop
+synchronizer and reaches each tile through one more register. ``hresetn`` is deasserted by
+the AHB-Lite system in step with ``hclk``, so the fabric domain uses it directly and accepts
+a transfer in the first cycle after it ends. Each reset also passes a two-flop synchronizer
+into the other domain. In ``test_mode`` every internal reset is held inactive, so shifting
+never resets a domain. Only control state is reset, not data registers.
+
+===========  ====================================  =====================================
+reset        minimum length                        what it clears
+===========  ====================================  =====================================
+``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``  compute control, flags, loops, ``ack``,
+                                                   ``sreq``, tiles' valid pipeline
+``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``  shadows to their reset values, ``req``,
+                                                   ``sack``, status copy
+===========  ====================================  =====================================
+
+The lengths let each side see the other's reset through its synchronizer and clear its
+toggles before the reset ends.
+
+A compute reset alone clears ``ack`` and ``sreq``. While the fabric side sees it, it holds
+``req`` at 0 and the bank as it is, and ignores the acknowledge, so a compute reset never
+looks like an acknowledge. When the reset has passed, the fabric side sends a forced transfer
+of all shadows, which restarts acquisition with the programmed values. Writes during the
+reset are kept in the shadows.
+
+A fabric reset alone returns the shadows to their reset values and clears ``req`` and
+``sack``. The bank is not reset, so a transfer in flight completes with a whole bank. While
+the compute side sees the fabric reset it holds ``ack`` and ``sreq`` at 0 and applies
+nothing. After it, the forced transfer applies the reset values and restarts acquisition.
+
+No port accepts a transfer while the logic behind it is in reset. During a compute reset
+``in_valid`` is ignored and ``out_valid`` is low. During a fabric reset the slave accepts no
+transfer, and ``hreadyout`` is high.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en`` are 1,
+and both clock ports carry the 200 MHz shift clock. Every flop is a scan flop. Chains stay
+within one clock domain, hold at most 1,000 flops each and never end on a synchronizer's
+first stage. The clock gate ``pdm_clock_gate`` passes the clock whenever ``scan_en`` is 1.
+Scan outputs are gated by ``test_mode``. The RTL declares the scan ports, with outputs tied
+low until the chains are stitched.
