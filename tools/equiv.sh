@@ -1,0 +1,53 @@
+#!/bin/bash
+set -euo pipefail
+top=$1 rtl=$2 netlist=$3 stages=$4 liberty=$5 out=$6
+mkdir -p "$out"
+out=$(realpath "$out")
+rm -rf "$out/in" "$out/report.json"
+mkdir -p "$out/in"
+
+# INPUTS
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real output
+# folder with its inputs copied one folder below.
+libs=()
+for lib in $liberty; do
+  name=$(basename "$lib" .gz)
+  case $lib in *.gz) gzip -dc "$lib" > "$out/in/$name" ;; *) cp "$lib" "$out/in/$name" ;; esac
+  libs+=("in/$name")
+done
+cp "$netlist" "$out/in/net.v"
+cp -r "$(realpath "$stages")" "$out/in/stages"
+
+# REFERENCE
+lib_flags=()
+for lib in "${libs[@]}"; do lib_flags+=(--lib "$out/$lib"); done
+$SYNTH ref --top "$top" "${lib_flags[@]}" --findings "$out/in/ref.found" -o "$out/in/ref.v" $rtl
+
+# The checker takes an x of the reference as any value only where the reference has one.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.found"; then golden_x=dont_care; fi
+
+# JOB
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$out/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $EQUIV_THREADS
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+# CHECK
+cd "$out"
+$EQUIV --config job.yaml
