@@ -1,0 +1,47 @@
+foreach lib $::env(TILE_LIBERTY) { read_liberty $lib }
+read_db $::env(TILE_ODB)
+read_sdc $::env(TILE_SDC)
+source $::env(TILE_RC)
+estimate_parasitics -placement
+set reports $::env(TILE_REPORTS)
+
+# TIMING
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
+  > $reports/setup_ends.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+
+# CELLS
+set block [ord::get_db_block]
+set counts [dict create R 0 L 0 SL 0]
+set cells 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr cells
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor]} { dict incr counts $flavor }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set summary [open $reports/summary.txt w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "area_um2 %.1f" $area]
+puts $summary [format "utilization_pct %.1f" [expr {100 * $area / $core_area}]]
+puts $summary [format "wns_ps %.1f" [expr {min(0, [sta::time_sta_ui $wns])}]]
+puts $summary [format "worst_setup_slack_ps %.1f" [sta::time_sta_ui $wns]]
+puts $summary [format "tns_ps %.1f" [sta::time_sta_ui $tns]]
+puts $summary [format "hold_ps %.1f" [sta::time_sta_ui $hold]]
+foreach {flavor label} {SL slvt L lvt R rvt} {
+  puts $summary [format "%s_pct %.1f" $label [expr {100.0 * [dict get $counts $flavor] / $cells}]]
+}
+close $summary

@@ -1,0 +1,2 @@
+read_db $::env(TILE_ODB)
+write_def $::env(TILE_DEF)

@@ -1,0 +1,2 @@
+run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+001,2026-12-25,pdm_tile,place,0.0,0.0,15.0,,,13278,1902.0,"worst setup slack +21 ps at SS with ideal clocks; RVT/LVT/SLVT 58/42/0%; utilization 60.1%"
