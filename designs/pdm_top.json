@@ -1,0 +1,93 @@
+{
+  "top": "pdm_top",
+  "files": [
+    "rtl/pdm_pkg.sv",
+    "rtl/pdm_sine_table.sv",
+    "rtl/pdm_trig.sv",
+    "rtl/pdm_clock_gate.sv",
+    "rtl/pdm_sync.sv",
+    "rtl/pdm_tile_round.sv",
+    "rtl/pdm_tile_rotator.sv",
+    "rtl/pdm_tile_tone.sv",
+    "rtl/pdm_tile_output.sv",
+    "rtl/pdm_tile.sv",
+    "rtl/pdm_feeder.sv",
+    "rtl/pdm_sram_128x64.sv",
+    "rtl/pdm_aligner.sv",
+    "rtl/pdm_delay_buffer.sv",
+    "rtl/pdm_launch.sv",
+    "rtl/pdm_tone_estimator.sv",
+    "rtl/pdm_cordic.sv",
+    "rtl/pdm_jones_tracker.sv",
+    "rtl/pdm_carrier.sv",
+    "rtl/pdm_delay_loop.sv",
+    "rtl/pdm_loops.sv",
+    "rtl/pdm_reset_sync.sv",
+    "rtl/pdm_ahb_slave.sv",
+    "rtl/pdm_reg_transfer.sv",
+    "rtl/pdm_status_transfer.sv",
+    "rtl/pdm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pdm_tb",
+    "files": [
+      "model/fakeregfile_128x64.sv",
+      "model/pdm_model.sv",
+      "tb/pdm_tb_pkg.sv",
+      "tb/pdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pdm_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "pdm_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pdm_top/config.mk",
+    "sdc": [
+      "constraints/pdm_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

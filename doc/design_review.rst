@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before any design work, and again later from the requirements alone.
+Each row gives the failing case that the review worked through, its severity, what changed
+and the test or run that covers it. Rows R1 to R12 come from the first review and S1 to S4
+from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A loop walking the offset down one sample at a time from 48 to 20 needs two unread
+       words in one cycle at 32 to 31, and a corrupted word leaves valid. An override jump of
+       two or more words fails the same way.
+     - high
+     - Every word reads one entry, the same in all SRAMs, for the word the current offset
+       needs, and keeps the entry before it in ``prev``. Any change of offset is a
+       realignment in which one word leaves invalid, so no change needs an extra read. The
+       loop steps only during acquisition (S1).
+     - Bench runs ``offsets`` and ``loop_walk``, bit-exact against the model
+   * - R2
+     - At offset 5 the first valid word after reset takes lanes 0 to 4 from an entry never
+       written, and 160 bits of X reach the loop and ``out_valid``.
+     - high
+     - A word is valid only when ``cur`` and, for a nonzero lane shift, ``prev`` were valid.
+       The flag array is reset with the compute domain.
+     - Bench run ``valid_gaps`` at offsets 0 and 5; four-state simulation after reset
+   * - R3
+     - Two AHB writes on consecutive ``hclk`` cycles change the bank while the compute side
+       captures it. After an even number of writes a compute reset reloads nothing.
+     - high
+     - Shadows, a bank held from its copy to its acknowledge, and a forced transfer after
+       either reset.
+     - Bench run ``resets`` with back-to-back writes and each reset in each cycle of a
+       transfer
+   * - R4
+     - A write in the first cycle after ``hresetn`` rises completes with OKAY while a
+       synchronizer still holds the slave in reset, and is lost.
+     - medium
+     - The fabric domain uses ``hresetn`` directly and synchronizes it only into the compute
+       domain.
+     - Bench run ``first_access``
+   * - R5
+     - The only ASAP7 flop with an asynchronous reset has no scan form.
+     - medium
+     - Every reset is synchronous, synchronizers are plain flops, and internal resets are
+       held inactive in ``test_mode``.
+     - Scan shift simulation through every chain
+   * - R6
+     - The carrier budget left out the wait for the next fourth-cycle update and timed three
+       CORDIC iterations in one cycle, which do not fit at SS.
+     - high
+     - Two iterations a cycle, twelve in all, and the wait counted: 19 of 20 cycles.
+     - Bench run ``carrier_latency`` at the worst update phase; placed timing of the CORDIC
+   * - R7
+     - Every estimate is taken ahead of the buffer, so the offset changes none of them and
+       the loop gradient is always zero.
+     - medium
+     - A second correlator on lane 0 of the launched word, with the phase tile 0 gives it,
+       measures the residual after the folded coefficients.
+     - Bench run ``loop_acquire`` from both sides
+   * - R8
+     - A common phase and a retarder give the same averaged tone, but leave Y rotated by
+       different angles.
+     - high
+     - No unit added. The specification states the Y phase offset of the converged tracker.
+     - Bench run ``retarder`` against the model's tracker state
+   * - R9
+     - The west pins and the AHB bus had no room beside tile T0, and the 513 output ports had
+       no rows for their buffers.
+     - high
+     - A west region of about 10 um, a south margin of 8 to 10 um and a north strip of rows
+       with taps of our own.
+     - Floorplan check in CI; electrical check of the first full pass
+   * - R10
+     - "52% at the top" did not say what is counted.
+     - medium
+     - Every standard cell of the macro, the tiles' included, and the SRAMs, over the core
+       area. Our script reports it beside sign-off's figure.
+     - Floorplan check in CI
+   * - R11
+     - The SRAM Liberty's clock power adds about 5.7 mW to the 2 mW assumed for each SRAM.
+     - medium
+     - The power run reads a copy of the SRAM Liberty without power groups.
+     - Power and IR-drop checks of the first full pass
+   * - R12
+     - A tile of 45,000 cells passes the size check set at 1.5 times 34,700.
+     - medium
+     - None. The ceiling is deliberate. The count is held by the sizing parameter and
+       recorded at every synthesis.
+     - Run table, cell count at each synthesis
+   * - S1
+     - A loop step with ``out_valid`` high drops or repeats two samples, and the FEC decoder
+       loses its codeword boundary. A sign-driven loop keeps stepping around its optimum.
+     - high
+     - The loop steps only during acquisition, with ``out_valid`` low, and then holds the
+       offset until an ``ACQUIRE`` command or a reset.
+     - Bench runs ``loop_acquire`` and ``workload`` (no valid word during steps)
+   * - S2
+     - With ``W11`` held real and positive, a polarization passing through a full swap traps
+       the tracker at ``W11 = 0`` with 70% of the tone left in Y.
+     - high
+     - ``W11`` is complex. Each LMS step is a small SU(2) rotation from ``vx * conj(vy)``
+       followed by a Newton normalization, with no sign or phase constraint.
+     - Bench run ``workload`` with a rotation through a full swap
+   * - S3
+     - From an odd offset a falling loop needs two new rows of one SRAM in one cycle, and a
+       wrong sample leaves valid by the third crossing.
+     - high
+     - Not applicable to the built buffer: all SRAMs read one entry for the current offset,
+       and offset changes realign with one invalid word. Overrides accept every offset.
+     - Bench runs ``offsets`` and ``loop_walk`` from an odd override
+   * - S4
+     - A compute reset clears ``ack``, which the fabric side takes as the acknowledge of a
+       write made in the same window, and a mixed bank is applied later.
+     - high
+     - The compute reset is synchronized into the fabric domain. While it is seen, ``req``
+       is held at 0, the bank is held and the acknowledge is ignored. A forced transfer
+       follows.
+     - Bench run ``resets``, compute reset at each cycle of a transfer
