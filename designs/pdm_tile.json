@@ -59,7 +59,15 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=carrier",
+      "+test=rounding",
+      "+test=ahb",
+      "+test=reset_transfer",
+      "+test=reset_traffic",
+      "+test=loop",
+      "+test=retarder"
     ],
     "timescale": "1ns/1ps"
   },

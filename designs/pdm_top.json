@@ -65,7 +65,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=carrier",
+      "+test=rounding",
+      "+test=ahb",
+      "+test=reset_transfer",
+      "+test=reset_traffic",
+      "+test=loop",
+      "+test=retarder"
     ],
     "timescale": "1ns/1ps"
   },

@@ -84,7 +84,8 @@ are ignored. A write lands at the end of its data phase. A read returns the regi
 stands at the start of its data phase, so it sees a write in the data phase just before it.
 Byte and halfword writes change only the addressed lanes, little-endian by ``haddr[1:0]``.
 Sizes above a word are taken as a word. Addresses outside the table read as 0 and ignore
-writes. ``haddr[11:6]`` must be 0 for a register to be selected.
+writes. ``hrdata`` is 0 outside a read data phase. A halfword write takes its lanes from
+``haddr[1]``. ``haddr[11:6]`` must be 0 for a register to be selected.
 
 Registers
 ---------
@@ -107,14 +108,15 @@ offset   name          type  reset       fields
 =======  ============  ====  ==========  ==============================================
 
 Unlisted bits read as 0. The command bits read as 0. Writing 1 to a command bit makes it
-pending. A pending command goes with the next transfer and is then cleared, so two commands
+pending, which takes a write that includes byte lane 1 of ``CTRL``. ``OFFSET`` stores its 11
+bits as written, and values above 2,000 apply as 2,000. A pending command goes with the next transfer and is then cleared, so two commands
 before one transfer act once. ``AVG_SHIFT`` and ``LOOP_AVG_SHIFT`` above 12 act as 12.
 
 Register transfer
 -----------------
 
 Every write to ``CTRL``, ``TONE_STEP``, ``AVERAGE``, ``GAIN`` or ``OFFSET`` marks the shadows
-changed. At an edge of ``hclk`` at which ``req`` equals the synchronized ``ack``, the
+changed, whatever its byte lanes and even if no field changes. At an edge of ``hclk`` at which ``req`` equals the synchronized ``ack``, the
 synchronized compute reset is low, and the shadows are marked changed, a command is pending or
 a forced transfer is due, the bank takes the shadows and the pending commands as they stand
 before the edge, ``req`` toggles, and the marks clear. A write at the same edge marks the
@@ -126,7 +128,8 @@ differs from ``ack``. All fields take effect at that edge:
 * ``F``, the shifts, the gain and ``TRACK_EN`` are used from the next edge on;
 * ``RESTART`` sets ``(a, b)`` to ``(1, 0)`` at that edge, in place of an LMS result at the
   same edge;
-* ``ACQUIRE``, and the first bank after either reset, start acquisition when ``LOOP_EN`` is
+* ``ACQUIRE``, and the first bank after the compute reset or after the compute side saw a
+  fabric reset, start acquisition when ``LOOP_EN`` is
   set: ``D`` takes ``OFFSET``, the step timer, the decision count and the reversal count
   restart, and ``LOCKED`` and ``TIMEOUT`` clear;
 * with ``LOOP_EN`` clear, ``D`` takes ``OFFSET`` and acquisition stops.
@@ -142,8 +145,10 @@ Status snapshot
 The compute side loads a snapshot at each edge at which ``sreq`` equals the synchronized
 ``sack``, from the values that stand before that edge, and toggles ``sreq``. The fabric side
 copies a complete snapshot into ``STATUS``, ``TONE`` and ``PHASE`` at each edge at which the
-synchronized ``sreq`` differs from ``sack``. A status read while a snapshot arrives returns
-either the old or the new snapshot, whole, never a mix of the two.
+synchronized ``sreq`` differs from ``sack``. While it sees the compute reset it holds ``sack``
+at 0 and keeps its copy. A status read while a snapshot arrives returns either the old or the
+new snapshot, whole, never a mix of the two. ``TONE`` is ``T`` of the bundle in the launch
+register, and ``PHASE`` holds ``psi`` and the residual.
 
 Resets
 ------

@@ -110,8 +110,10 @@ data and flag go to the register ``cur``, while ``cur`` moves on to ``prev``. Th
 Output lane ``j`` of the aligned word takes input lane ``j - r`` of ``cur`` when ``j >= r``,
 and lane ``j - r + 16`` of ``prev`` otherwise. The aligned word is valid when the flag of
 ``cur`` is set, the flag of ``prev`` is set or ``r`` is 0, and the offset did not change at
-the read edge of ``cur``. The input sample of its lane 0 is ``n0 = 16X - r``, and its phase is
-``F * n0 mod 2**16``, with ``F`` as it stood at the read edge.
+the read edge of ``cur``, that is, ``D`` before that edge differs from ``D`` before the edge
+ahead of it. The input sample of its lane 0 is ``n0 = 16X - r``, and its phase is
+``F * n0 mod 2**16``, with ``F`` as it stood at the read edge. That ``F`` also travels with the
+word as its tone step.
 
 The word written at edge ``W + 1`` is read no earlier than edge ``W + 2``. At ``D = 2000`` the
 oldest word needed is ``X - 1 = e - 128``. Its entry is overwritten by word ``e`` at edge
@@ -129,8 +131,11 @@ Launch and broadcast
 The launch register holds the aligned word, its valid flag, and the coefficient bundle of the
 carrier unit: four complex coefficients ``C11``, ``C12``, ``C21``, ``C22``, the complex tone
 amplitude ``T``, the tone phase, the tone step and a load strobe. The bundle is loaded every
-fourth cycle, with the strobe high in the cycle that follows. Its tone phase is the lane-0
-phase of the word launched at the same edge, and its step is ``F``.
+fourth cycle, with the strobe high in the cycle that follows. Its tone phase and its step are
+those of the word launched at the same edge. The launched valid flag is the aligned word's flag
+while the compute domain is configured and not acquiring, both as they stand before the launch
+edge. The compute reset clears the bundle, so the coefficients and ``T`` read as 0 until the
+first update reaches the launch register.
 
 Lanes 0 to 7 go west and lanes 8 to 15 east. Each side is a 256-bit bus in which the lanes of
 the innermost tile are the low 64 bits. Every tile takes its own 64 bits and drives the rest
@@ -177,8 +182,9 @@ from the lane's samples ``x`` and ``y``
 
 ``Ax = Ax + asr(16 * px - Ax, K)`` and ``Ay = Ay + asr(16 * py - Ay, K)``
 
-separately for real and imaginary parts, with 24-bit registers and ``K = AVG_SHIFT``. An
-invalid word leaves them as they are. The compute reset clears them.
+separately for real and imaginary parts, with 24-bit registers and ``K = AVG_SHIFT`` as it
+stands before edge ``W + 2``. An invalid word leaves them as they are. The compute reset clears
+them. Word 0 takes its phase with ``F`` from the last cycle of the reset.
 
 Jones tracker and carrier unit
 ------------------------------
@@ -230,6 +236,10 @@ tone leaves nothing in Y. With ``vx`` and ``vy`` of the update and ``M = MU_SHIF
 * ``n = |a1|**2 + |b1|**2``, with 28 fraction bits, and ``g = asr(3 * 2**28 - n, 14)``;
 * ``a = sat(asr(a1 * g, 15), 16)`` and ``b = sat(asr(b1 * g, 15), 16)``, per part, at
   edge ``u + 5``.
+
+``MU_SHIFT`` is taken as it stands before edge ``u + 2`` and ``TRACK_EN`` as it stands before
+edge ``u + 5``. A ``RESTART`` applied at edges ``u + 2`` to ``u + 5`` drops the result, so a
+restart is never overwritten by a step computed from the old inverse.
 
 The step is a small rotation in SU(2) followed by one Newton step of normalization, so the
 inverse stays unitary however far the polarization turns. No update is lost, because the
@@ -290,29 +300,40 @@ which carries ``CF + 9`` fraction bits. Three edges after the launch, a valid wo
 
 ``Mr = Mr + asr(asr(m, CF + 5) - Mr, KL)``
 
-per part, with 20-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual. At
-each update the rate average takes the change of the carrier phase,
+per part, with 20-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual. The
+carrier phase register ``psi`` takes the CORDIC result at edge ``u + 7``. At edge ``u + 8`` the
+rate average takes its change,
 
 ``dpsi`` = ``psi - psi_previous`` as a 16-bit signed value, and
-``Rt = Rt + asr(64 * dpsi - Rt, KL)`` in 24 bits.
+``Rt = Rt + asr(64 * dpsi - Rt, KL)`` in 24 bits,
+
+and ``psi_previous`` takes ``psi``. Both averages run at all times, and the compute reset clears
+them with ``psi`` and ``psi_previous``. ``KL`` is taken as it stands before each update edge.
 
 Steps and lock
 ~~~~~~~~~~~~~~
 
-A step decision falls every ``2**(LOOP_INTERVAL + 4)`` cycles, counted by a free-running
-timer that restarts with acquisition. At a decision, the direction is
+A step timer is set to 0 when acquisition starts and counts up at every edge. A decision falls
+at each edge during acquisition at which the low ``LOOP_INTERVAL + 4`` bits of the timer are all
+ones, so the first comes ``2**(LOOP_INTERVAL + 4)`` edges after the start. At a decision, the
+direction is
 ``sign(Im(Mr)) * sign(Rt)``, with ``sign(0) = 0``. A direction of +1 raises ``D`` by 2, and
 -1 lowers it by 2, within 0 to 2,000. Data that leaves ahead of its estimate shows a residual
 with the sign of the phase rate, so the offset grows.
 
 A decision whose direction is the opposite of the last nonzero one is a reversal. At the
-fourth reversal, or after 256 decisions, acquisition ends and ``D`` holds. ``LOCKED`` shows
-the first, and ``TIMEOUT`` the second.
+fourth reversal, or at the 256th decision, acquisition ends and ``D`` holds after the step of
+that decision. ``LOCKED`` shows the first, and ``TIMEOUT`` the second; when both fall on one
+decision only ``LOCKED`` is set. Decisions of direction 0 count towards the 256. The last
+nonzero direction clears when acquisition starts.
 
 Acquisition starts from ``D = OFFSET`` when the compute domain applies a register transfer
 that carries the ``ACQUIRE`` command, and when it applies the first transfer after either
 reset. With ``LOOP_EN`` clear there is no acquisition, and ``D`` follows ``OFFSET`` at every
-applied transfer, as an override. ``OFFSET`` values above 2,000 apply as 2,000.
+applied transfer, as an override, which also clears ``LOCKED`` and ``TIMEOUT``. A transfer with
+``LOOP_EN`` set that is neither an ``ACQUIRE`` nor the first after a reset leaves the loop as it
+is. An applied transfer takes precedence over a decision at the same edge. ``OFFSET`` values
+above 2,000 apply as 2,000.
 
 ``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
 until the first transfer is applied.
@@ -339,10 +360,13 @@ Resets
 ~~~~~~
 
 All resets are synchronous. ``rst_n`` enters the compute domain through a two-flop
-synchronizer and reaches each tile through one more register. ``hresetn`` is deasserted by
+synchronizer and reaches each tile through one more register, so ``out_valid`` falls four edges
+after ``rst_n``. ``hresetn`` is deasserted by
 the AHB-Lite system in step with ``hclk``, so the fabric domain uses it directly and accepts
-a transfer in the first cycle after it ends. Each reset also passes a two-flop synchronizer
-into the other domain. In ``test_mode`` every internal reset is held inactive, so shifting
+a transfer in the first cycle after it ends. Each reset port also passes a two-flop
+synchronizer of its own into the other domain. The synchronizer flops themselves are never
+reset. Until the first transfer is applied, the compute domain works with the registers' reset
+values. In ``test_mode`` every internal reset is held inactive, so shifting
 never resets a domain. Only control state is reset, not data registers.
 
 ===========  ====================================  =====================================
