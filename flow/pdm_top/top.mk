@@ -1,0 +1,128 @@
+# ==============================================================================
+# PDM_TOP
+# ==============================================================================
+TOP := pdm_top
+TOP_BUILD := build/pdm_top
+TOP_FLOW := flow/pdm_top
+TOP_CONFIG := $(TOP_FLOW)/config.mk
+TOP_SDC := constraints/pdm_top_func.sdc
+TOP_SHIFT_SDC := constraints/pdm_top_shift.sdc
+TOP_RTL := rtl/pdm_pkg.sv $(filter-out rtl/pdm_pkg.sv $(wildcard rtl/pdm_tile*.sv),$(sort $(wildcard rtl/*.sv)))
+TOP_UTILIZATION := 0.52
+TOP_THREADS := 4
+
+# The tile's views from its own flow. A trial may name others on the command line.
+TOP_TILE_LEF ?= $(TILE_BUILD)/abstract/$(TILE).lef
+TOP_TILE_LIB ?= $(TILE_BUILD)/abstract/$(TILE)_slow.lib
+TOP_TILE_NETLIST ?= $(TILE_NETLIST)
+TOP_TILE_DEF ?= $(TILE_PLACED_DEF)
+
+$(TILE_BUILD)/abstract/$(TILE).lef: $(TILE_BUILD)/abstract/$(TILE)_slow.lib
+$(TILE_PLACED_DEF): $(TILE_PLACED)
+
+TOP_SYNTH_VT := RVT LVT
+TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
+TOP_PNR_DONT_USE := $(TOP_SYNTH_DONT_USE) ICG*
+TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TOP_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+TOP_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/$(TOP).odb
+TOP_FLOORPLAN_DEF := $(TOP_BUILD)/floorplan/$(TOP).def
+TOP_PLACED := $(TOP_BUILD)/place/$(TOP).odb
+TOP_PLACED_DEF := $(TOP_BUILD)/place/$(TOP).def
+
+TOP_ORFS_HOME := $(CURDIR)/$(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/$(TOP)/base
+TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) FLOW_VARIANT=base \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
+	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) $(PNR_ORFS_VARS)
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
+
+# SYNTHESIS
+# The tiles and the SRAMs are cells of their own views.
+synth-top: $(TOP_NETLIST)
+
+$(TOP_BUILD)/synth.sha: $(TOP_TILE_LIB) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_SYNTH_VT) $(TOP_SYNTH_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synth,$(TOP),$(TOP_RTL),$(TOP_SDC),$(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SYNTH_DONT_USE),$(@D))
+	@$(call synth_summary,$(@D))
+
+# FLOORPLAN
+# Outline, tiles, SRAMs, ports, taps and power grid.
+floorplan-top: $(TOP_FLOORPLAN)
+
+$(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/outline.py \
+		$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) scripts/layout_files.py tools/tools.mk,$(TOP_UTILIZATION) $(TOP_PNR_DONT_USE))
+
+$(TOP_FLOORPLAN): $(TOP_BUILD)/floorplan.sha
+	rm -rf $(TOP_ORFS_HOME) $(@D) && mkdir -p $(TOP_RESULTS) $(@D)
+	$(PYTHON) $(TOP_FLOW)/outline.py --netlist $(TOP_NETLIST) --tile-netlist $(TOP_TILE_NETLIST) \
+		$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) --utilization $(TOP_UTILIZATION) \
+		--config $(TOP_CONFIG) --output $(TOP_ORFS_HOME)/outline.mk
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	cp $(TOP_ORFS_HOME)/outline.mk $(@D)/outline.mk
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_DEF=$(TOP_FLOORPLAN_DEF) $(PNR_BATCH) $(TOP_FLOW)/write_def.tcl > $(@D)/def.log 2>&1
+	-$(call top_picture,$(TOP_FLOORPLAN_DEF),$(@D)/$(TOP).png)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	@cat $(@D)/outline.mk
+
+$(TOP_FLOORPLAN_DEF): $(TOP_FLOORPLAN)
+
+# PLACEMENT
+# Global placement, repair of slews and loads, detailed placement, then repair of setup and hold, which
+# the flow leaves to later stages by default. The slow-corner report and a global route follow.
+place-top: $(TOP_PLACED)
+
+$(TOP_BUILD)/place.sha: $(TOP_FLOORPLAN) FORCE
+	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) tools/tools.mk,$(TOP_PNR_DONT_USE))
+
+$(TOP_PLACED): $(TOP_BUILD)/place.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_PLACED_DEF) $(PNR_BATCH) $(TOP_FLOW)/write_def.tcl > $(@D)/def.log 2>&1
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(@D) TOP_RC=$(PLATFORM_DIR)/setRC.tcl \
+		TOP_LIBERTY='$(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' \
+		$(PNR_BATCH) $(TOP_FLOW)/report_place.tcl > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
+	-$(call top_picture,$(TOP_PLACED_DEF),$(@D)/$(TOP).png)
+	cp $(TOP_RESULTS)/3_place.odb $@
+	@cat $(@D)/summary.txt
+
+$(TOP_PLACED_DEF): $(TOP_PLACED)
+
+# Pictures come from OpenROAD, which reads the DEF beside the LEFs.
+top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
+	$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' TOP_DEF=$(1) TOP_IMAGE=$(2) openroad -no_init -exit $(TOP_FLOW)/picture.tcl \
+	> $(dir $(2))picture.log 2>&1
+
+# FLOORPLAN CHECK
+# Utilization of both levels, channels, pin sides and orientations; TOP_CHECK_DEF may name a later DEF.
+TOP_CHECK_DEF ?= $(TOP_FLOORPLAN_DEF)
+TOP_CHECK := $(PYTHON) scripts/report_utilization_top.py --tile-def $(TOP_TILE_DEF) \
+	$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) \
+	--utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION)
+
+check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_TILE_DEF)
+	$(TOP_CHECK) --def $(TOP_CHECK_DEF)
+
+# The check must refuse a floorplan in which T5 is not mirrored.
+check-floorplan-top-bad-input: $(TOP_FLOORPLAN_DEF) $(TOP_TILE_DEF)
+	mkdir -p $(TOP_BUILD)/bad_input
+	sed 's/^\( *- u_tile5 pdm_tile + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $(TOP_FLOORPLAN_DEF) > $(TOP_BUILD)/bad_input/$(TOP).def
+	@if $(TOP_CHECK) --def $(TOP_BUILD)/bad_input/$(TOP).def > $(TOP_BUILD)/bad_input/check.log 2>&1; then \
+		cat $(TOP_BUILD)/bad_input/check.log; echo "the check passed a floorplan with T5 in R0"; exit 1; \
+	else grep "FAIL T5" $(TOP_BUILD)/bad_input/check.log && echo "refused as expected"; fi
+
+clean-top:
+	rm -rf $(TOP_BUILD)
