@@ -396,6 +396,39 @@ No port accepts a transfer while the logic behind it is in reset. During a compu
 ``in_valid`` is ignored and ``out_valid`` is low. During a fabric reset the slave accepts no
 transfer, and ``hreadyout`` is high.
 
+Sizes and floorplan
+-------------------
+
+The first synthesis set the sizes, at ``COEF_WIDTH`` 11. No accepted width brings a tile near
+the 26,000 cells first planned, and the plan is corrected to the measured figures.
+
+==========================  ===============  ==========================================
+level                       cells            note
+==========================  ===============  ==========================================
+tile, synthesized           13,716           1,583 registers, every register kept
+tile, placed                14,328           with scan flops, taps and repair
+top's own logic             71,779           6,439 registers and the eight SRAMs
+whole macro, synthesized    about 181,500    eight tiles and the top
+==========================  ===============  ==========================================
+
+Most of the top's logic is in the tracker, whose inverse, LMS step and normalization take
+about 31,000 cells of parallel 16-bit multipliers. This is over the size check's ceiling for
+the top, and sharing those multipliers over the four cycles of an update is the planned
+correction.
+
+The tile is sized to 58% of its core with the scan flops counted. At 90 um of height to fit
+the strip, the core is 39.2 x 87.2 um and the die 41.9 x 89.9 um. Inputs are on the inner
+edge, the pass-through outputs on the outer edge at the height of the inputs they continue,
+results on the north edge and clock and control at the middle of the south edge.
+
+The top's outline counts every standard cell of the macro, the tiles' included, and the
+SRAMs, over the core, and is sized to 52%. That gives a die of 530.2 x 104.8 um, about 5:1.
+From west to east it holds a west region of 10 um, T0 to T3 in R0, a centre block of
+173.7 um with the SRAMs in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY.
+The channels between tiles are 1.5 um. A south margin of 10 um carries the clock trunk,
+resets and test routes, and a north strip of 2.2 um holds the output port buffers. Counting
+each tile as a solid macro, as sign-off does, the same outline reads 77.8%.
+
 Modes and test
 --------------
 

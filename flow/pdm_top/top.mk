@@ -126,3 +126,13 @@ check-floorplan-top-bad-input: $(TOP_FLOORPLAN_DEF) $(TOP_TILE_DEF)
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# README PICTURE
+# A small picture of the placed top for the README, committed as doc/images/pdm_top.png.
+.PHONY: picture-top
+picture-top: $(TOP_PLACED_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
+		$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' TOP_DEF=$(TOP_PLACED_DEF) TOP_IMAGE=doc/images/pdm_top.png TOP_RESOLUTION=0.5 \
+		openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
