@@ -18,10 +18,32 @@ done
 cp "$netlist" "$out/in/net.v"
 cp -r "$(realpath "$stages")" "$out/in/stages"
 
+# REMOVED OUTPUTS
+# Outputs named in EQUIV_REMOVE_PORTS, such as scan outputs that only a stitched netlist drives, leave
+# both sides. The netlist copy keeps their nets as wires.
+remove_flags=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  remove_flags+=(--remove-port "$port")
+  python3 - "$out/in/net.v" "$port" <<'EDIT'
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+header, body = text.split(";", 1)
+names = [name.strip() for name in header[header.index("(") + 1:header.rindex(")")].split(",")]
+if port not in names:
+    sys.exit(f"{path}: no port {port}")
+header = header[:header.index("(") + 1] + ",\n    ".join(name for name in names if name != port) + ")"
+body, count = re.subn(rf"^(\s*)output(\s+(\[[^]]*\]\s*)?){re.escape(port)}\s*;", rf"\1wire\2{port};", body, count=1, flags=re.M)
+if not count:
+    sys.exit(f"{path}: no output declaration of {port}")
+open(path, "w").write(header + ";" + body)
+EDIT
+done
+
 # REFERENCE
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$out/$lib"); done
-$SYNTH ref --top "$top" "${lib_flags[@]}" --findings "$out/in/ref.found" -o "$out/in/ref.v" $rtl
+$SYNTH ref --top "$top" "${lib_flags[@]}" "${remove_flags[@]}" --findings "$out/in/ref.found" -o "$out/in/ref.v" $rtl
 
 # The checker takes an x of the reference as any value only where the reference has one.
 golden_x=free
