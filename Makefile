@@ -39,6 +39,8 @@ TILE_RTL := rtl/pdm_pkg.sv $(sort $(wildcard rtl/pdm_tile*.sv)) rtl/pdm_trig.sv 
 TILE_SDC := constraints/pdm_tile_func.sdc
 TILE_FLOW := flow/pdm_tile
 TILE_CONFIG := $(TILE_FLOW)/config.mk
+# The checks and the netlist writer read the placed tile and change nothing in it.
+TILE_FLOW_SCRIPTS := $(filter-out $(TILE_FLOW)/check_placed.tcl $(TILE_FLOW)/write_netlist.tcl,$(wildcard $(TILE_FLOW)/*.tcl))
 TILE_UTILIZATION := 0.58
 TILE_HEIGHT := 90
 TILE_THREADS := 4
@@ -47,6 +49,7 @@ TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan/$(TILE).odb
 TILE_PLACED := $(TILE_BUILD)/place/$(TILE).odb
 TILE_PLACED_DEF := $(TILE_BUILD)/place/$(TILE).def
+TILE_PLACED_VERILOG := $(TILE_BUILD)/place/$(TILE).v
 
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -58,8 +61,8 @@ TILE_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLO
 	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_ORFS_HOME) FLOW_VARIANT=base \
 	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_PNR_DONT_USE)' $(PNR_ORFS_VARS)
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile equiv-tile check-floorplan-tile \
-	check-floorplan-bad-input clean-tile
+.PHONY: synth-tile floorplan-tile place-tile abstract-tile equiv-tile equiv-place-tile check-place-tile \
+	check-place-bad-input check-floorplan-tile check-floorplan-bad-input clean-tile
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -77,7 +80,7 @@ $(TILE_NETLIST): $(TILE_BUILD)/synth.sha
 floorplan-tile: $(TILE_FLOORPLAN)
 
 $(TILE_BUILD)/floorplan.sha: $(TILE_NETLIST) FORCE
-	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) $(wildcard $(TILE_FLOW)/*.tcl) \
+	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) $(TILE_FLOW_SCRIPTS) \
 		scripts/floorplan_size.py scripts/layout_files.py tools/tools.mk,$(TILE_UTILIZATION) $(TILE_HEIGHT) $(TILE_PNR_DONT_USE))
 
 $(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan.sha
@@ -98,7 +101,7 @@ $(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan.sha
 place-tile: $(TILE_PLACED)
 
 $(TILE_BUILD)/place.sha: $(TILE_FLOORPLAN) FORCE
-	$(call stamp,$(TILE_FLOORPLAN) $(TILE_SDC) $(TILE_CONFIG) $(wildcard $(TILE_FLOW)/*.tcl) tools/tools.mk,$(TILE_PNR_DONT_USE))
+	$(call stamp,$(TILE_FLOORPLAN) $(TILE_SDC) $(TILE_CONFIG) $(TILE_FLOW_SCRIPTS) tools/tools.mk,$(TILE_PNR_DONT_USE))
 
 $(TILE_PLACED): $(TILE_BUILD)/place.sha
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -147,6 +150,45 @@ $(TILE_BUILD)/equiv/report.json: $(TILE_BUILD)/equiv.sha
 		> $(TILE_BUILD)/equiv.log 2>&1 || { rm -f $@; tail -20 $(TILE_BUILD)/equiv.log; exit 1; }
 	@tail -3 $(TILE_BUILD)/equiv.log
 
+# PLACED NETLIST
+# The scan-stitched netlist of the placed tile, without taps and other physical cells.
+$(TILE_PLACED_VERILOG): $(TILE_PLACED) $(TILE_FLOW)/write_netlist.tcl
+	TILE_ODB=$(TILE_PLACED) TILE_VERILOG=$@ $(PNR_BATCH) $(TILE_FLOW)/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -20 $(@D)/netlist.log; exit 1; }
+
+# The placed netlist against the RTL. The stitched scan outputs have no counterpart in the RTL, which ties
+# them low, so they leave both sides.
+equiv-place-tile: $(TILE_BUILD)/equiv-place/report.json
+
+$(TILE_BUILD)/equiv-place.sha: $(TILE_PLACED_VERILOG) FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_PLACED_VERILOG) $(EQUIV_SCRIPT) tools/tools.mk,scan_out)
+
+$(TILE_BUILD)/equiv-place/report.json: $(TILE_BUILD)/equiv-place.sha
+	EQUIV_REMOVE_PORTS=scan_out $(call run_equiv,$(TILE),$(TILE_RTL),$(TILE_PLACED_VERILOG),$(TILE_BUILD)/synth/stages,$(call ss_liberty,RVT LVT SLVT),$(@D)) \
+		> $(TILE_BUILD)/equiv-place.log 2>&1 || { rm -f $@; tail -20 $(TILE_BUILD)/equiv-place.log; exit 1; }
+	@tail -3 $(TILE_BUILD)/equiv-place.log
+
+# PLACED CHECK
+# Constraints of each mode, SDC names, legal placement and supply pins of the placed tile.
+TILE_MODES := func shift
+tile_check_placed = mkdir -p $(2) && TILE_ODB=$(TILE_PLACED) TILE_SDC=$(1) TILE_REPORTS=$(2) \
+	TILE_LIBERTY='$(call ss_liberty,RVT LVT SLVT)' $(PNR_BATCH) $(TILE_FLOW)/check_placed.tcl > $(2)/check.log 2>&1
+tile_check_results = grep -E '^(PASS|FAIL|  - |check_placed)' $(1)/check.log || tail -20 $(1)/check.log
+
+check-place-tile: $(TILE_PLACED)
+	@status=0; for mode in $(TILE_MODES); do echo "mode $$mode"; \
+		$(call tile_check_placed,constraints/$(TILE)_$$mode.sdc,$(TILE_BUILD)/check_place/$$mode) || status=1; \
+		$(call tile_check_results,$(TILE_BUILD)/check_place/$$mode); done; exit $$status
+
+# The check must refuse an SDC that names a port the tile lacks, and for that reason.
+check-place-bad-input: $(TILE_PLACED)
+	@if $(call tile_check_placed,tests/cases/tile_missing_port.sdc,$(TILE_BUILD)/check_place/bad_input); then \
+		$(call tile_check_results,$(TILE_BUILD)/check_place/bad_input); echo "the check passed an SDC with a missing port"; exit 1; fi
+	@grep -F "FAIL sdc_unmatched: 1 " $(TILE_BUILD)/check_place/bad_input/check.log \
+		&& grep -F "port 'coef_gain' not found" $(TILE_BUILD)/check_place/bad_input/check.log \
+		|| { $(call tile_check_results,$(TILE_BUILD)/check_place/bad_input); echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
 # FLOORPLAN CHECK
 # CI's check of the placed tile against the floorplan and scan targets.
 TILE_CHECK := $(PYTHON) scripts/check_floorplan.py --config $(TILE_CONFIG) \
@@ -171,3 +213,57 @@ clean-tile:
 
 # TOP LEVEL
 include flow/pdm_top/top.mk
+
+# ==============================================================================
+# CI
+# ==============================================================================
+CI_DIR := build/ci
+CI_JOBS := 4
+CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# The function checks take longest, so they run in a lane of their own beside the flow, each lane on at
+# most four threads.
+CI_FUNCTION_STEPS := tile-function top-function
+CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
+	equiv-place-tile tile-early tile-views top-synth top-early
+
+.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS))
+
+ci:
+	bash scripts/ci_steps.sh $(CI_DIR) '$(CI_FUNCTION_STEPS)' '$(CI_FLOW_STEPS)'
+
+ci-tools:
+	@missing=0; for command in $(CI_COMMANDS); do \
+		if path=$$(command -v $$command); then echo "found $$command: $$path"; \
+		else echo "ci: the command $$command is missing"; missing=1; fi; done; exit $$missing
+
+# SIGN-OFF RUNS
+# The command's own exit status is the verdict: PASS, PARTIAL and OPEN exit 0, FAIL and ERROR do not.
+ci_signoff = signoff run $(1) $(2) -j $(CI_JOBS) --out $(CI_DIR)/$(3) > $(CI_DIR)/$(3).out 2>&1; \
+	status=$$?; tail -25 $(CI_DIR)/$(3).out; exit $$status
+CI_FUNCTION := --only lock,design,bench,mutants
+
+ci-tile-function:
+	$(call ci_signoff,signoff/$(TILE).toml,$(CI_FUNCTION),tile-function)
+
+ci-top-function:
+	$(call ci_signoff,signoff/$(TOP).toml,$(CI_FUNCTION),top-function)
+
+ci-tile-early: $(TILE_PLACED)
+	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_PLACED_DEF),tile-early)
+
+ci-top-early: ci-tile-views synth-top
+	$(call ci_signoff,signoff/$(TOP).toml,--early $(TOP_NETLIST),top-early)
+
+# FLOW STEPS
+ci-tile-place: place-tile
+ci-tile-placed-check: check-place-tile
+ci-tile-placed-bad-input: check-place-bad-input
+ci-floorplan-check: check-floorplan-tile
+ci-floorplan-bad-input: check-floorplan-bad-input
+ci-equiv-place-tile: equiv-place-tile
+ci-top-synth: synth-top
+
+# The top's sign-off reads the tile's views at every corner.
+ci-tile-views:
+	for corner in slow typical fast; do $(MAKE) --no-print-directory abstract-tile ABSTRACT_CORNER=$$corner || exit 1; done
