@@ -5,7 +5,8 @@ TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 # LIBRARIES
-# The slow corner sets the flow's timing. Synthesis maps RVT and LVT, and repair may add SLVT.
+# The slow corner sets the flow's timing. Synthesis maps RVT and LVT, and repair may add SLVT, which the
+# recovery step after placement brings back under its cap of a quarter of the cells.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
@@ -25,6 +26,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Die and core come from the synthesized areas of both levels at 52% utilization.
 include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
+
+# Every flop becomes its scan twin right after the floorplan, with the tile's own swap script.
+export POST_FLOORPLAN_TCL = $(TOP_PROJECT)/flow/pdm_tile/scan_swap.tcl
 
 # The macros are fixed before the macro placer runs, and its soft halos would keep the launch registers,
 # the south margin and the north strip empty.

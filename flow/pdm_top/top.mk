@@ -23,6 +23,8 @@ $(TILE_PLACED_DEF): $(TILE_PLACED)
 TOP_SYNTH_VT := RVT LVT
 TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
 TOP_PNR_DONT_USE := $(TOP_SYNTH_DONT_USE) ICG*
+# SLVT share below the cap of 25%, with a margin for the cells that the clock tree and hold repair add
+TOP_SLVT_LIMIT := 0.23
 TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 TOP_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -59,7 +61,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.sha
 floorplan-top: $(TOP_FLOORPLAN)
 
 $(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/outline.py \
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/outline.py $(TILE_FLOW)/scan_swap.tcl \
 		$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) scripts/layout_files.py tools/tools.mk,$(TOP_UTILIZATION) $(TOP_PNR_DONT_USE))
 
 $(TOP_FLOORPLAN): $(TOP_BUILD)/floorplan.sha
@@ -84,13 +86,17 @@ $(TOP_FLOORPLAN_DEF): $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACED)
 
 $(TOP_BUILD)/place.sha: $(TOP_FLOORPLAN) FORCE
-	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) tools/tools.mk,$(TOP_PNR_DONT_USE))
+	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) flow/common/vt_recover.tcl \
+		tools/tools.mk,$(TOP_PNR_DONT_USE) $(TOP_SLVT_LIMIT))
 
 $(TOP_PLACED): $(TOP_BUILD)/place.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	VT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VT_ODB_OUT=$(TOP_RESULTS)/3_place.odb VT_SDC=$(TOP_SDC) \
+		VT_RC=$(PLATFORM_DIR)/setRC.tcl VT_SLVT_LIMIT=$(TOP_SLVT_LIMIT) \
+		VT_LIBERTY='$(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' \
+		$(PNR_BATCH) flow/common/vt_recover.tcl > $(@D)/vt_recover.log 2>&1 || { tail -20 $(@D)/vt_recover.log; exit 1; }
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_PLACED_DEF) $(PNR_BATCH) $(TOP_FLOW)/write_def.tcl > $(@D)/def.log 2>&1
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(@D) TOP_RC=$(PLATFORM_DIR)/setRC.tcl \
 		TOP_LIBERTY='$(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' \
