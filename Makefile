@@ -4,6 +4,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all FORCE
 all: place-tile
@@ -21,7 +22,8 @@ endef
 
 # LIBRARIES
 ss_liberty = $(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-ff_liberty = $(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))
+# The platform ships two versions of the SIMPLE RVT fast library; the flow reads the older one, as at the other corners.
+ff_liberty = $(filter-out %_250407.lib.gz,$(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
 tt_liberty = $(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 
 # Cells without a scan twin stay out, as do latches and the scan flops, which come in by the swap.
@@ -39,10 +41,12 @@ TILE_RTL := rtl/pdm_pkg.sv $(sort $(wildcard rtl/pdm_tile*.sv)) rtl/pdm_trig.sv 
 TILE_SDC := constraints/pdm_tile_func.sdc
 TILE_FLOW := flow/pdm_tile
 TILE_CONFIG := $(TILE_FLOW)/config.mk
-# The checks and the netlist writer read the placed tile and change nothing in it.
-TILE_FLOW_SCRIPTS := $(filter-out $(TILE_FLOW)/check_placed.tcl $(TILE_FLOW)/write_netlist.tcl,$(wildcard $(TILE_FLOW)/*.tcl))
+# Scripts of the stages through placement. The checks, the netlist writer and the later stages read the placed
+# tile and change nothing in it.
+TILE_FLOW_SCRIPTS := $(addprefix $(TILE_FLOW)/,pdn.tcl picture.tcl pins.tcl report_place.tcl scan_stitch.tcl \
+	scan_swap.tcl tapcell.tcl write_def.tcl)
 TILE_UTILIZATION := 0.58
-TILE_HEIGHT := 90
+TILE_HEIGHT := 82
 TILE_THREADS := 4
 
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
@@ -61,8 +65,9 @@ TILE_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLO
 	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_ORFS_HOME) FLOW_VARIANT=base \
 	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_PNR_DONT_USE)' $(PNR_ORFS_VARS)
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile equiv-tile equiv-place-tile check-place-tile \
-	check-place-bad-input check-floorplan-tile check-floorplan-bad-input clean-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile signoff-tile abstract-tile \
+	equiv-tile equiv-place-tile check-place-tile check-place-bad-input check-floorplan-tile check-floorplan-bad-input \
+	check-vt-tile check-vt-bad-input clean-tile
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -116,25 +121,180 @@ $(TILE_PLACED): $(TILE_BUILD)/place.sha
 	cp $(TILE_RESULTS)/3_place.odb $@
 	@cat $(@D)/summary.txt
 
+# STAGES AFTER PLACEMENT
+# Both corners are loaded from here on, from route.mk, and the flow runs on a fixed set of cores.
+TILE_ROUTE_CONFIG := $(TILE_FLOW)/route.mk
+TILE_ROUTE_THREADS := 8
+TILE_ROUTE_CPUS := 0-7
+TILE_ROUTE_ORFS := taskset -c $(TILE_ROUTE_CPUS) $(TILE_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TILE_ROUTE_CONFIG) \
+	NUM_CORES=$(TILE_ROUTE_THREADS)
+TILE_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+TILE_SHIFT_SDC := constraints/pdm_tile_shift.sdc
+
+tile_liberty_slow = $(call ss_liberty,RVT LVT SLVT)
+tile_liberty_fast = $(call ff_liberty,RVT LVT SLVT)
+tile_liberty_typical = $(call tt_liberty,RVT LVT SLVT)
+
+# Timing of a stage at one corner, in a session of its own: $(call tile_report,ODB,REPORTS,PARASITICS,SDC,CORNER,LABEL)
+tile_report = TILE_ODB=$(1) TILE_REPORTS=$(2) TILE_PARASITICS=$(3) TILE_SDC=$(4) TILE_CORNER=$(5) TILE_LABEL=$(6) \
+	TILE_RC=$(TILE_RC) TILE_RCX=$(TILE_RCX) TILE_LIBERTY='$(tile_liberty_$(5))' \
+	$(PNR_BATCH) $(TILE_FLOW)/report_corner.tcl > $(2)/report_$(6).log 2>&1 || { tail -20 $(2)/report_$(6).log; exit 1; }
+tile_reports = $(call tile_report,$(1),$(2),$(3),$(TILE_SDC),slow,func_slow) && \
+	$(call tile_report,$(1),$(2),$(3),$(TILE_SDC),fast,func_fast) && \
+	$(call tile_report,$(1),$(2),$(3),$(TILE_SHIFT_SDC),fast,shift_fast) && \
+	for label in func_slow func_fast shift_fast; do echo "$$label"; sed 's/^/  /' $(2)/summary_$$label.txt; done
+
+tile_picture = TILE_ODB=$(1) TILE_DEF=$(2) $(PNR_BATCH) $(TILE_FLOW)/write_def.tcl > $(dir $(2))def.log 2>&1 && \
+	QT_QPA_PLATFORM=offscreen TILE_LEFS='$(TILE_LEFS)' TILE_DEF=$(2) TILE_IMAGE=$(3) \
+	openroad -no_init -exit $(TILE_FLOW)/picture.tcl > $(dir $(3))picture.log 2>&1
+
+TILE_CTS := $(TILE_BUILD)/cts/$(TILE).odb
+TILE_GRT := $(TILE_BUILD)/grt/$(TILE).odb
+TILE_ROUTED := $(TILE_BUILD)/route/$(TILE).odb
+TILE_FINAL := $(TILE_BUILD)/final/$(TILE).odb
+TILE_FINAL_DEF := $(TILE_BUILD)/final/$(TILE).def
+
+# CLOCK TREE
+# A tree of RVT buffers with bounded skew, the constraints read again on it, then setup and hold repair.
+cts-tile: $(TILE_CTS)
+
+$(TILE_BUILD)/cts.sha: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE_PLACED) $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CONFIG) $(TILE_ROUTE_CONFIG) \
+		$(TILE_FLOW)/cts_wires.tcl $(TILE_FLOW)/cts_repair.tcl $(TILE_FLOW)/report_corner.tcl tools/tools.mk,$(TILE_PNR_DONT_USE) $(TILE_ROUTE_THREADS))
+
+$(TILE_CTS): $(TILE_BUILD)/cts.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_PLACED) $(TILE_RESULTS)/3_place.odb
+	$(TILE_ROUTE_ORFS) do-cts > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	@$(call tile_reports,$(TILE_RESULTS)/4_cts.odb,$(@D),estimated)
+	cp $(TILE_RESULTS)/4_cts.sdc $(@D)/$(TILE).sdc
+	cp $(TILE_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# Routing with repair of slews, loads, setup and hold on the routes' parasitics. The flow stops on overflow.
+grt-tile: $(TILE_GRT)
+
+$(TILE_BUILD)/grt.sha: $(TILE_CTS) FORCE
+	$(call stamp,$(TILE_CTS) $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CONFIG) $(TILE_ROUTE_CONFIG) $(TILE_FLOW)/report_corner.tcl \
+		tools/tools.mk,$(TILE_PNR_DONT_USE) $(TILE_ROUTE_THREADS))
+
+$(TILE_GRT): $(TILE_BUILD)/grt.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_CTS) $(TILE_RESULTS)/4_cts.odb
+	cp $(TILE_CTS:.odb=.sdc) $(TILE_RESULTS)/4_cts.sdc
+	$(TILE_ROUTE_ORFS) do-grt > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	cp $(TILE_ORFS_HOME)/reports/asap7/$(TILE)/base/congestion*.rpt $(@D)/ 2>/dev/null || true
+	@$(call tile_reports,$(TILE_RESULTS)/5_1_grt.odb,$(@D),routed)
+	-@$(call tile_picture,$(TILE_RESULTS)/5_1_grt.odb,$(@D)/$(TILE).def,$(@D)/$(TILE).png)
+	cp $(TILE_RESULTS)/5_1_grt.sdc $(@D)/$(TILE).sdc
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+# Detailed routing of the global routes and filler cells in every gap of the rows.
+route-tile: $(TILE_ROUTED)
+
+$(TILE_BUILD)/route.sha: $(TILE_GRT) FORCE
+	$(call stamp,$(TILE_GRT) $(TILE_CONFIG) $(TILE_ROUTE_CONFIG) tools/tools.mk,$(TILE_ROUTE_THREADS))
+
+$(TILE_ROUTED): $(TILE_BUILD)/route.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_GRT) $(TILE_RESULTS)/5_1_grt.odb
+	cp $(TILE_GRT:.odb=.sdc) $(TILE_RESULTS)/5_1_grt.sdc
+	$(TILE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 \
+		|| { tail -40 $(@D)/flow.log; exit 1; }
+	cp $(TILE_ORFS_HOME)/reports/asap7/$(TILE)/base/5_route_drc.rpt* $(@D)/ 2>/dev/null || true
+	cp $(TILE_RESULTS)/5_route.sdc $(@D)/$(TILE).sdc
+	cp $(TILE_RESULTS)/5_route.odb $@
+
+# HOLD ECO
+# Hold repair on extracted parasitics of the routed tile at both corners, then routing of the changed nets and
+# new filler. Estimates before routing read the fast corner's hold a few ps better than extraction does.
+TILE_ECO := $(TILE_BUILD)/eco/$(TILE).odb
+TILE_ECO_HOLD_MARGIN := 10
+TILE_ECO_SETUP_MARGIN := 5
+TILE_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+eco-tile: $(TILE_ECO)
+
+$(TILE_BUILD)/eco.sha: $(TILE_ROUTED) FORCE
+	$(call stamp,$(TILE_ROUTED) $(TILE_SDC) $(TILE_FLOW)/eco_hold.tcl tools/tools.mk,$(TILE_PNR_DONT_USE) \
+		$(TILE_ECO_HOLD_MARGIN) $(TILE_ECO_SETUP_MARGIN) $(TILE_FILL_CELLS) $(TILE_ROUTE_THREADS))
+
+$(TILE_ECO): $(TILE_BUILD)/eco.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	TILE_ODB=$(TILE_ROUTED) TILE_ECO_ODB=$@ TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(@D) TILE_RC=$(TILE_RC) TILE_RCX=$(TILE_RCX) \
+		TILE_LIBERTY_SLOW='$(tile_liberty_slow)' TILE_LIBERTY_FAST='$(tile_liberty_fast)' \
+		TILE_DONT_USE='$(TILE_PNR_DONT_USE)' TILE_SIGNAL_LAYERS=M2-M6 TILE_CLOCK_LAYERS=M4-M6 \
+		TILE_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
+		TILE_FILL_CELLS='$(TILE_FILL_CELLS)' TILE_THREADS=$(TILE_ROUTE_THREADS) \
+		taskset -c $(TILE_ROUTE_CPUS) $(PNR_BATCH) $(TILE_FLOW)/eco_hold.tcl > $(@D)/eco.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	@grep -A2 -E '^(before|after):' $(@D)/eco.log
+	cp $(TILE_ROUTED:.odb=.sdc) $(@D)/$(TILE).sdc
+
+# FINAL
+# Final database, DEF, netlist and GDS, then timing on extracted parasitics at each corner.
+final-tile: $(TILE_FINAL_DEF)
+
+$(TILE_BUILD)/final.sha: $(TILE_ECO) FORCE
+	$(call stamp,$(TILE_ECO) $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CONFIG) $(TILE_ROUTE_CONFIG) \
+		$(TILE_FLOW)/report_corner.tcl tools/tools.mk,$(TILE_ROUTE_THREADS))
+
+$(TILE_FINAL_DEF): $(TILE_BUILD)/final.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_ECO) $(TILE_RESULTS)/5_route.odb
+	cp $(TILE_ECO:.odb=.sdc) $(TILE_RESULTS)/5_route.sdc
+	$(TILE_ROUTE_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	$(TILE_ROUTE_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/$(TILE).gds
+	cp $(TILE_RESULTS)/6_final.v $(@D)/$(TILE).v
+	@$(call tile_reports,$(TILE_FINAL),$(@D),extracted)
+	-QT_QPA_PLATFORM=offscreen TILE_LEFS='$(TILE_LEFS)' TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_IMAGE=$(@D)/$(TILE).png \
+		openroad -no_init -exit $(TILE_FLOW)/picture.tcl > $(@D)/picture.log 2>&1
+	cp $(TILE_RESULTS)/6_final.def $@
+
+# VT MIX
+# Shares of SLVT and RVT among the logic cells of the final tile.
+TILE_VT_CHECK := $(PYTHON) scripts/vt_mix.py --max-slvt 25 --min-rvt 35
+
+check-vt-tile: $(TILE_FINAL_DEF)
+	$(TILE_VT_CHECK) --def $(TILE_FINAL_DEF)
+
+# The check must refuse a tile whose RVT cells are all SLVT, and for that reason.
+check-vt-bad-input: $(TILE_FINAL_DEF)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_FINAL_DEF) > $(TILE_BUILD)/final/vt_bad_input.def
+	@if $(TILE_VT_CHECK) --def $(TILE_BUILD)/final/vt_bad_input.def > $(TILE_BUILD)/final/vt_bad_input.log 2>&1; then \
+		cat $(TILE_BUILD)/final/vt_bad_input.log; echo "the check passed a tile with no RVT cells"; exit 1; fi
+	@grep -F "FAIL slvt" $(TILE_BUILD)/final/vt_bad_input.log && grep -F "FAIL rvt" $(TILE_BUILD)/final/vt_bad_input.log \
+		|| { cat $(TILE_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# SIGN-OFF
+# A run after a change that moves the main figures takes SIGNOFF_ARGS=--record, and runs/signoff.csv is committed.
+SIGNOFF_ARGS ?=
+
+signoff-tile: $(TILE_FINAL_DEF)
+	signoff run signoff/$(TILE).toml -j 8 --out build/signoff/$(TILE) $(SIGNOFF_ARGS) > $(TILE_BUILD)/signoff.log 2>&1; \
+		status=$$?; tail -40 $(TILE_BUILD)/signoff.log; exit $$status
+
 # ABSTRACT
-# LEF and Liberty of the placed tile for the top's trial. Each corner is written in a session of its own,
+# LEF and Liberty of the routed tile for the top. Each corner is written in a session of its own,
 # since with several corners loaded a view takes the slow clock-to-output.
 ABSTRACT_CORNER ?= slow
-abstract_liberty_slow = $(call ss_liberty,RVT LVT SLVT)
-abstract_liberty_fast = $(call ff_liberty,RVT LVT SLVT)
-abstract_liberty_typical = $(call tt_liberty,RVT LVT SLVT)
 TILE_ABSTRACT := $(TILE_BUILD)/abstract/$(TILE)_$(ABSTRACT_CORNER).lib
 
 abstract-tile: $(TILE_ABSTRACT)
 
-$(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE_PLACED) $(TILE_SDC) $(TILE_FLOW)/abstract.tcl tools/tools.mk,$(ABSTRACT_CORNER))
+$(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha: $(TILE_FINAL_DEF) FORCE
+	$(call stamp,$(TILE_FINAL) $(TILE_SDC) $(TILE_FLOW)/abstract.tcl tools/tools.mk,$(ABSTRACT_CORNER))
 
 $(TILE_ABSTRACT): $(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(TILE_SDC) > $(@D)/$(TILE)_views.sdc
-	TILE_ODB=$(TILE_PLACED) TILE_SDC=$(@D)/$(TILE)_views.sdc TILE_LEF=$(@D)/$(TILE).lef TILE_LIB=$@ \
-		TILE_CORNER=$(ABSTRACT_CORNER) TILE_RC=$(TILE_RC) TILE_LIBERTY='$(abstract_liberty_$(ABSTRACT_CORNER))' \
+	TILE_ODB=$(TILE_FINAL) TILE_SDC=$(@D)/$(TILE)_views.sdc TILE_LEF=$(@D)/$(TILE).lef TILE_LIB=$@ \
+		TILE_CORNER=$(ABSTRACT_CORNER) TILE_RC=$(TILE_RC) TILE_RCX=$(TILE_RCX) \
+		TILE_LIBERTY='$(tile_liberty_$(ABSTRACT_CORNER))' \
 		$(PNR_BATCH) $(TILE_FLOW)/abstract.tcl > $(@D)/$(ABSTRACT_CORNER).log 2>&1 \
 		|| { tail -20 $(@D)/$(ABSTRACT_CORNER).log; exit 1; }
 
@@ -213,6 +373,93 @@ clean-tile:
 
 # TOP LEVEL
 include flow/pdm_top/top.mk
+
+# ==============================================================================
+# OWN CHECKS
+# ==============================================================================
+CHECKS_BUILD := build/own-checks
+
+.PHONY: four-state four-state-netlist four-state-bad-input scan-shift-tile scan-shift-bad-input
+
+# CELL MODELS
+# The kit models its RVT cells only, so the LVT and SLVT models are copies with the names changed.
+CELL_MODELS_RVT := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS_STAMP := $(CHECKS_BUILD)/cells/stamp
+cell_models = $(CELL_MODELS_RVT) $(wildcard $(CHECKS_BUILD)/cells/*.v)
+
+$(CELL_MODELS_STAMP): $(CELL_MODELS_RVT)
+	rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(CELL_MODELS_RVT); do for vt in L SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$$(basename $$file | sed "s/_RVT_/_$${vt}VT_/"); done; done
+	touch $@
+
+# FOUR-STATE SIMULATION
+# pdm_top from unknown, with both resets at their minimum lengths and random samples. No control
+# output may be unknown once the resets have passed, and out_data only while out_valid is low.
+FOUR_STATE_BUILD := $(CHECKS_BUILD)/four-state
+FOUR_STATE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
+FOUR_STATE_BENCH := model/fakeregfile_128x64.sv tests/four_state_tb.sv
+four_state_result = grep -E '^(FAIL|four-state)' $(1) || tail -20 $(1)
+
+# Runs the bench: $(call four_state,SOURCES,LIBRARIES,LOG)
+four_state = mkdir -p $(dir $(3)); $(call run_sim,four_state_tb,$(1) $(FOUR_STATE_BENCH),$(2),,$(3)); \
+	status=$$?; $(call four_state_result,$(3)); exit $$status
+
+four-state:
+	@$(call four_state,$(FOUR_STATE_RTL) tests/ICGx1_ASAP7_75t_R.sv,,$(FOUR_STATE_BUILD)/rtl.log)
+
+# The top's synthesized netlist with the kit's cell models, and the tiles as RTL.
+four-state-netlist: $(TOP_NETLIST) $(CELL_MODELS_STAMP)
+	@$(call four_state,$(TILE_RTL) $(TOP_NETLIST),$(cell_models),$(FOUR_STATE_BUILD)/netlist.log)
+
+# A copy of the RTL with one reset taken out: $(call four_state_refusal,CASE,EXPECTED)
+four_state_refusal = rm -rf $(FOUR_STATE_BUILD)/$(1) && mkdir -p $(FOUR_STATE_BUILD)/$(1) && cp -r rtl $(FOUR_STATE_BUILD)/$(1)/ && \
+	patch -s -p1 -d $(FOUR_STATE_BUILD)/$(1) < tests/cases/four_state_$(1).patch || exit 1; \
+	if ($(call four_state,$(patsubst rtl/%,$(FOUR_STATE_BUILD)/$(1)/rtl/%,$(FOUR_STATE_RTL)) tests/ICGx1_ASAP7_75t_R.sv,,$(FOUR_STATE_BUILD)/$(1)/sim.log)) \
+		> $(FOUR_STATE_BUILD)/$(1).log; then cat $(FOUR_STATE_BUILD)/$(1).log; echo "the check passed the case $(1)"; exit 1; fi; \
+	grep -m 1 -F '$(2)' $(FOUR_STATE_BUILD)/$(1).log \
+		|| { cat $(FOUR_STATE_BUILD)/$(1).log; echo "the check failed the case $(1) for another reason"; exit 1; }
+
+# The check must refuse an RTL whose compute reset leaves the configured flag or the tiles' valid
+# pipeline unknown, and for that reason.
+four-state-bad-input:
+	@$(call four_state_refusal,configured_reset,FAIL out_valid unknown)
+	@$(call four_state_refusal,valid_reset,FAIL out_valid during reset)
+	@echo "refused as expected"
+
+# SCAN SHIFT
+# Every chain of the placed tile shifts a pattern at 200 MHz in test mode. The bench expects it at
+# scan_out after the length that the stitcher reported, with the polarity of the chain as traced
+# through the netlist.
+SCAN_BUILD := $(CHECKS_BUILD)/scan-shift
+SCAN_NETLIST := $(SCAN_BUILD)/$(TILE).v
+
+$(SCAN_NETLIST): $(TILE_PLACED) $(TILE_FLOW)/write_netlist.tcl
+	mkdir -p $(@D)
+	TILE_ODB=$(TILE_PLACED) TILE_VERILOG=$@ $(PNR_BATCH) $(TILE_FLOW)/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -20 $(@D)/netlist.log; exit 1; }
+
+# Trace and shift of one netlist: $(call scan_shift,NETLIST,OUTDIR)
+scan_shift = mkdir -p $(2); $(PYTHON) scripts/scan_chains.py --netlist $(1) $(foreach lef,$(TILE_LEFS),--lef $(lef)) \
+	--config $(TILE_CONFIG) --stitch-log $(dir $(TILE_PLACED))flow.log --plusargs $(2)/chains.args > $(2)/trace.log 2>&1; \
+	trace=$$?; cat $(2)/trace.log; \
+	$(call run_sim_gates,scan_shift_tb,rtl/pdm_pkg.sv $(1) tests/scan_shift_tb.sv,$(cell_models),$(2)/chains.args,$(2)/sim.log); \
+	shift=$$?; grep -E '^(FAIL|chain|scan-shift)' $(2)/sim.log || tail -20 $(2)/sim.log; [ $$trace = 0 ] && [ $$shift = 0 ]
+
+scan-shift-tile: $(SCAN_NETLIST) $(CELL_MODELS_STAMP)
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_BUILD)/tile)
+
+# The check must refuse the netlist with the scan inputs of two neighbouring flops swapped, which
+# closes one flop on itself, and for that reason.
+scan-shift-bad-input: $(SCAN_NETLIST) $(CELL_MODELS_STAMP)
+	@mkdir -p $(SCAN_BUILD)/bad_input
+	@$(PYTHON) tests/cases/swap_scan_inputs.py $(SCAN_NETLIST) $(SCAN_BUILD)/bad_input/$(TILE).v
+	@if ($(call scan_shift,$(SCAN_BUILD)/bad_input/$(TILE).v,$(SCAN_BUILD)/bad_input)) > $(SCAN_BUILD)/bad_input.log; then \
+		cat $(SCAN_BUILD)/bad_input.log; echo "the check passed a netlist with two scan inputs swapped"; exit 1; fi
+	@grep -F "FAIL scan flops on no chain: 1 " $(SCAN_BUILD)/bad_input.log \
+		&& grep -E "^scan-shift: .*, 1 failed$$" $(SCAN_BUILD)/bad_input.log \
+		|| { cat $(SCAN_BUILD)/bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
 
 # ==============================================================================
 # CI

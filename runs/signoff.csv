@@ -1,0 +1,15 @@
+name,figure,value
+pdm_tile,bench_latency_cycles,13
+pdm_tile,bench_samples_per_cycle,16
+pdm_tile,cell_area_um2,2130.11
+pdm_tile,core_area_um2,3413.28
+pdm_tile,die_area_um2,3750.66
+pdm_tile,excepted_endpoints,0
+pdm_tile,exceptions,4
+pdm_tile,hold_slack_ns,0.013426
+pdm_tile,period_ns,0.941
+pdm_tile,power_mw,9.38336
+pdm_tile,setup_slack_ns,0.019333
+pdm_tile,synth_cells,13716
+pdm_tile,timed_endpoints,7141
+pdm_tile,wire_length_um,82501.2
