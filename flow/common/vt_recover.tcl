@@ -8,7 +8,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set limit $::env(VT_SLVT_LIMIT)
-set batch 400
+set batch 200
 
 # COUNT
 proc vt_counts {block} {
@@ -47,11 +47,12 @@ set ranked [lsort -real -decreasing -index 0 $ranked]
 
 # SWAPS
 # Cells with the most slack go first, a batch at a time. A batch that makes the worst slack worse than
-# at the start is undone, and recovery stops there.
+# at the start is undone and skipped, and recovery stops after eight such batches.
 set excess [expr {[llength $slvt] - $allowed}]
 set swapped 0
 set index 0
-while {$swapped < $excess && $index < [llength $ranked]} {
+set undone 0
+while {$swapped < $excess && $index < [llength $ranked] && $undone < 8} {
   set done {}
   foreach entry [lrange $ranked $index [expr {$index + $batch - 1}]] {
     set inst [lindex $entry 1]
@@ -67,8 +68,9 @@ while {$swapped < $excess && $index < [llength $ranked]} {
   if {$wns < $floor} {
     foreach pair $done { [lindex $pair 0] swapMaster [lindex $pair 1] }
     estimate_parasitics -placement
+    incr undone
     utl::warn FLW 911 "Vt recovery: a batch took the worst slack to [sta::time_sta_ui $wns] ps and was undone."
-    break
+    continue
   }
   incr swapped [llength $done]
 }

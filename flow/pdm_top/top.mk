@@ -93,7 +93,11 @@ $(TOP_PLACED): $(TOP_BUILD)/place.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TOP_FLOORPLAN) $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
-	VT_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VT_ODB_OUT=$(TOP_RESULTS)/3_place.odb VT_SDC=$(TOP_SDC) \
+	TOP_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_ODB_OUT=$(TOP_RESULTS)/3_7_repair_setup.odb TOP_SDC=$(TOP_SDC) \
+		TOP_RC=$(PLATFORM_DIR)/setRC.tcl TOP_DONT_USE='$(TOP_PNR_DONT_USE)' \
+		TOP_LIBERTY='$(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' \
+		$(PNR_BATCH) $(TOP_FLOW)/repair_setup.tcl > $(@D)/repair_setup.log 2>&1 || { tail -20 $(@D)/repair_setup.log; exit 1; }
+	VT_ODB=$(TOP_RESULTS)/3_7_repair_setup.odb VT_ODB_OUT=$(TOP_RESULTS)/3_place.odb VT_SDC=$(TOP_SDC) \
 		VT_RC=$(PLATFORM_DIR)/setRC.tcl VT_SLVT_LIMIT=$(TOP_SLVT_LIMIT) \
 		VT_LIBERTY='$(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)' \
 		$(PNR_BATCH) flow/common/vt_recover.tcl > $(@D)/vt_recover.log 2>&1 || { tail -20 $(@D)/vt_recover.log; exit 1; }
