@@ -406,28 +406,28 @@ the 26,000 cells first planned, and the plan is corrected to the measured figure
 level                       cells            note
 ==========================  ===============  ==========================================
 tile, synthesized           13,716           1,583 registers, every register kept
-tile, placed                14,328           with scan flops, taps and repair
-top's own logic             71,779           6,439 registers and the eight SRAMs
-whole macro, synthesized    about 181,500    eight tiles and the top
+tile, routed                15,305           with scan flops, tree, port and hold buffers
+top's own logic             70,300           6,439 registers and the eight SRAMs
+whole macro, synthesized    about 180,000    eight tiles and the top
 ==========================  ===============  ==========================================
 
 Most of the top's logic is in the tracker, whose inverse, LMS step and normalization take
-about 31,000 cells of parallel 16-bit multipliers. This is over the size check's ceiling for
-the top, and sharing those multipliers over the four cycles of an update is the planned
-correction.
+about 30,600 cells of 16-bit multipliers. This is over the size check's ceiling for the top,
+and sharing those multipliers over the four cycles of an update is the planned correction.
 
-The tile is sized to 58% of its core with the scan flops counted. At 90 um of height to fit
-the strip, the core is 39.2 x 87.2 um and the die 41.9 x 89.9 um. Inputs are on the inner
-edge, the pass-through outputs on the outer edge at the height of the inputs they continue,
-results on the north edge and clock and control at the middle of the south edge.
+The tile is sized to 58% of its core with the scan flops counted. At 82 um of height, which
+puts the strip at about 6:1, the core is 43.1 x 79.1 um and the die 45.8 x 81.8 um. Inputs
+are on the inner edge, the pass-through outputs on the outer edge at the height of the inputs
+they continue, results on the north edge and clock and control at the middle of the south
+edge.
 
 The top's outline counts every standard cell of the macro, the tiles' included, and the
-SRAMs, over the core, and is sized to 52%. That gives a die of 530.2 x 104.8 um, about 5:1.
-From west to east it holds a west region of 10 um, T0 to T3 in R0, a centre block of
-173.7 um with the SRAMs in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY.
-The channels between tiles are 1.5 um. A south margin of 10 um carries the clock trunk,
-resets and test routes, and a north strip of 2.2 um holds the output port buffers. Counting
-each tile as a solid macro, as sign-off does, the same outline reads 77.8%.
+SRAMs, over the core, and is sized to 52%. That gives a die of 572.0 x 96.7 um, 5.9:1. From
+west to east it holds a west region of 10 um, T0 to T3 in R0, the centre block with the SRAMs
+in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY. The channels between
+tiles are 1.5 um. A south margin of 10 um carries the clock trunk, resets and test routes,
+and a north strip of 2.2 um holds the output port buffers. Counting each tile as a solid
+macro, as sign-off does, the same outline reads 78.6%.
 
 Modes and test
 --------------

@@ -4,3 +4,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 003,2026-12-25,pdm_top,place,0.0,0.0,8.0,0,,79718,,"tiles as macros; worst setup slack +19.5 ps at SS with ideal clocks; SLVT/LVT/RVT 24.1/37.8/38.1%; utilization 51.9% (77.8% with solid tiles)"
 004,2026-12-25,pdm_top,place,-291.4,-93220.5,21.0,,,83272,,"575 x 97 um outline; scan flops; SLVT/LVT/RVT 13.5/25.3/61.3%; misses in the tracker's first stage"
 005,2026-12-25,pdm_tile,gds,0.0,0.0,13.4,0,0,15305,2130.1,"sign-off PASS; setup +19.3 ps at SS, hold +13.4 ps at FF, skew 11.2 ps; RVT/LVT/SLVT 61.3/38.7/0%; 192 feed-through buffers, ECO of 157 hold buffers"
+006,2026-12-25,pdm_top,place,0.0,0.0,18.7,,,82159,10439.8,"second repair without pass limit and Vt recovery; +2.3 ps at SS with ideal clocks; SLVT/LVT/RVT 22.9/39.3/37.8%; 572 x 97 um"
