@@ -63,6 +63,8 @@ set_output_delay {*}$compute -min 0 [get_ports {scan_out[*]}]
 
 # In operation scan_en is 0, so no flop in a tile takes its scan input. The tile's view is written with
 # scan_en free for both modes and still checks setup at these pins, which only the shift mode needs.
+# The tile's equivalence check (make equiv-place-tile) proves the stitched tile equal to its RTL with
+# scan_en at 0 and scan_in left free, so no function of the tile depends on these paths.
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_tile*/scan_in[*]}]
 
 # CROSSINGS
