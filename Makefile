@@ -46,6 +46,7 @@ TILE_CONFIG := $(TILE_FLOW)/config.mk
 TILE_FLOW_SCRIPTS := $(addprefix $(TILE_FLOW)/,pdn.tcl picture.tcl pins.tcl report_place.tcl scan_stitch.tcl \
 	scan_swap.tcl tapcell.tcl write_def.tcl)
 TILE_UTILIZATION := 0.58
+# Die height of the tile, chosen so that the top's strip comes to about 6:1 (run 004)
 TILE_HEIGHT := 82
 TILE_THREADS := 4
 
@@ -353,7 +354,7 @@ check-place-bad-input: $(TILE_PLACED)
 # CI's check of the placed tile against the floorplan and scan targets.
 TILE_CHECK := $(PYTHON) scripts/check_floorplan.py --config $(TILE_CONFIG) \
 	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --utilization $(TILE_UTILIZATION)
+	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --utilization $(TILE_UTILIZATION) --height $(TILE_HEIGHT)
 
 check-floorplan-tile: $(TILE_PLACED)
 	$(TILE_CHECK) --def $(TILE_PLACED_DEF) --synth-area $(TILE_BUILD)/floorplan/size.mk \

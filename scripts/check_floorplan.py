@@ -69,9 +69,9 @@ def check_settings(report, config):
     return chains, length
 
 
-def check_size(report, design, macros, utilization, synth_area):
+def check_size(report, design, macros, utilization, synth_area, height):
     x0, y0, x1, y1 = design["die"]
-    report.item("floorplan/height", 88.0 <= y1 - y0 <= 92.0, "die %.3f x %.3f um" % (x1 - x0, y1 - y0))
+    report.item("floorplan/height", abs(y1 - y0 - height) <= 2.0, "die %.3f x %.3f um, %.1f um planned" % (x1 - x0, y1 - y0, height))
     rows = design["rows"]
     if not rows:
         report.item("floorplan/rows", False, "no rows")
@@ -282,6 +282,7 @@ def main():
     parser.add_argument("--config", required=True, help="the tile's flow settings")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="target of the sized core")
+    parser.add_argument("--height", type=float, required=True, help="planned die height in um")
     parser.add_argument("--synth-area", help="the sizing record of the floorplan")
     parser.add_argument("--top-def", help="a placed top level")
     args = parser.parse_args()
@@ -292,7 +293,7 @@ def main():
     design = read_def(args.def_file)
     chains, length = check_settings(report, config)
     top_layer = layer_number(config.get("MAX_ROUTING_LAYER")) or 0
-    check_size(report, design, macros, args.utilization, args.synth_area)
+    check_size(report, design, macros, args.utilization, args.synth_area, args.height)
     check_pins(report, design, top_layer)
     check_scan(report, design, macros, chains, length)
     if args.top_def:

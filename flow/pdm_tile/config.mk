@@ -14,7 +14,7 @@ export VERILOG_FILES = $(TILE_PROJECT)/build/pdm_tile/synth/pdm_tile.v
 export SDC_FILE = $(TILE_PROJECT)/constraints/pdm_tile_func.sdc
 
 # FLOORPLAN
-# Die and core come from the synthesized area with scan flops, at 58% utilization and about 90 um high.
+# Die and core come from the synthesized area with scan flops, at 58% utilization and about 82 um high.
 include $(WORK_HOME)/floorplan_size.mk
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
