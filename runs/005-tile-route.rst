@@ -112,6 +112,12 @@ had no row for the tile. The rows are removed, and the second run wrote the reco
 hold at FF was on ``base_phase[14]``, which the ECO took from +3.9 to over +13 ps. Sign-off's
 worst setup path now ends at ``base_phase[14]`` too.
 
+Later, after the bench gained the mutant runs and the top's RTL changed, the tile was rebuilt
+from a clean stamp (the same final DEF, byte for byte) and run again at commit 17d50e9::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pdm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 Not run or not checked
 ----------------------
 
