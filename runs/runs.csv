@@ -5,3 +5,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 004,2026-12-25,pdm_top,place,-291.4,-93220.5,21.0,,,83272,,"575 x 97 um outline; scan flops; SLVT/LVT/RVT 13.5/25.3/61.3%; misses in the tracker's first stage"
 005,2026-12-25,pdm_tile,gds,0.0,0.0,13.4,0,0,15305,2130.1,"sign-off PASS; setup +19.3 ps at SS, hold +13.4 ps at FF, skew 11.2 ps; RVT/LVT/SLVT 61.3/38.7/0%; 192 feed-through buffers, ECO of 157 hold buffers"
 006,2026-12-25,pdm_top,place,0.0,0.0,18.7,,,82159,10439.8,"second repair without pass limit and Vt recovery; +2.3 ps at SS with ideal clocks; SLVT/LVT/RVT 22.9/39.3/37.8%; 572 x 97 um"
+007,2026-12-25,pdm_top,grt,-65.0,-18507.6,4.9,0,,100273,12199.1,"clock tree +2.8 ps at SS, hold +10.0 ps at FF; global route -65.0 ps at SS with 673 ends failing, hold +4.9 ps at FF; SLVT/LVT/RVT 19.8/31.7/48.5%; tiles moved onto the M4/M5 tracks and placed again (+3.8 ps); detailed route not run"

@@ -1,5 +1,5 @@
 # The flow sources this file inside a procedure, so what the procedures below share is global.
-global core_x0 site strap_span columns taken die_y1
+global core_x0 site strap_span columns taken die_y1 dbu
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,6 +24,22 @@ proc top_site {x} {
 proc top_place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+}
+
+# Moves a tile's origin west and south onto the signal tracks, so that its M4 and M5 pins, which lie on
+# the tile's own tracks, meet the top's. Both start 12 nm in and repeat every 48 nm. Off them the router
+# finds no access point on any tile pin (DRT-0073). A mirrored tile's pins are counted from its east edge.
+proc top_tile_origin {x y orient width} {
+  upvar #0 dbu dbu
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  set x_dbu [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  set phase 0
+  if {$orient eq "MY"} { set phase [expr {(2 * $offset - round($width * $dbu)) % $pitch}] }
+  set x_dbu [expr {$x_dbu - (($x_dbu - $phase) % $pitch)}]
+  set y_dbu [expr {$y_dbu - ($y_dbu % $pitch)}]
+  return [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
 }
 
 # MACROS BY QUERY
@@ -57,11 +73,12 @@ set channel $::env(TOP_CHANNEL)
 set tile_y [expr {$core_y0 + $::env(TOP_SOUTH_ROWS) * $row}]
 set west_x [top_site [expr {$core_x0 + $::env(TOP_WEST_WIDTH)}]]
 for {set index 0} {$index < 4} {incr index} {
-  top_place [dict get $tiles $index] [expr {$west_x + $index * ($tile_width + $channel)}] $tile_y R0
+  set x [expr {$west_x + $index * ($tile_width + $channel)}]
+  top_place [dict get $tiles $index] {*}[top_tile_origin $x $tile_y R0 $tile_width] R0
 }
 for {set index 4} {$index < 8} {incr index} {
   set x [expr {$core_x1 - (8 - $index) * $tile_width - (7 - $index) * $channel}]
-  top_place [dict get $tiles $index] $x $tile_y MY
+  top_place [dict get $tiles $index] {*}[top_tile_origin $x $tile_y MY $tile_width] MY
 }
 set centre_x0 [expr {$west_x + 4 * $tile_width + 3 * $channel}]
 set centre_x1 [expr {$core_x1 - 4 * $tile_width - 3 * $channel}]

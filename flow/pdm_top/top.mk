@@ -42,6 +42,10 @@ TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
 	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) $(PNR_ORFS_VARS)
 
+# Scripts of the stages through placement. Those of the later stages leave the placed top as it is.
+TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl)
+TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard $(TOP_FLOW)/*.tcl))
+
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
 
 # SYNTHESIS
@@ -61,7 +65,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.sha
 floorplan-top: $(TOP_FLOORPLAN)
 
 $(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/outline.py $(TILE_FLOW)/scan_swap.tcl \
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/outline.py $(TILE_FLOW)/scan_swap.tcl \
 		$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) scripts/layout_files.py tools/tools.mk,$(TOP_UTILIZATION) $(TOP_PNR_DONT_USE))
 
 $(TOP_FLOORPLAN): $(TOP_BUILD)/floorplan.sha
@@ -86,7 +90,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACED)
 
 $(TOP_BUILD)/place.sha: $(TOP_FLOORPLAN) FORCE
-	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(wildcard $(TOP_FLOW)/*.tcl) flow/common/vt_recover.tcl \
+	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) flow/common/vt_recover.tcl \
 		tools/tools.mk,$(TOP_PNR_DONT_USE) $(TOP_SLVT_LIMIT))
 
 $(TOP_PLACED): $(TOP_BUILD)/place.sha
@@ -110,6 +114,96 @@ $(TOP_PLACED): $(TOP_BUILD)/place.sha
 	@cat $(@D)/summary.txt
 
 $(TOP_PLACED_DEF): $(TOP_PLACED)
+
+# STAGES AFTER PLACEMENT
+# Both corners are loaded from here on, from route.mk, with the tile's fast view beside its slow one.
+TOP_ROUTE_CONFIG := $(TOP_FLOW)/route.mk
+TOP_ROUTE_THREADS := 5
+TOP_TILE_FAST_LIB ?= $(TILE_BUILD)/abstract/$(TILE)_fast.lib
+TOP_ROUTE_ORFS := $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
+	TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB))
+TOP_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+
+top_liberty_slow = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+top_liberty_fast = $(call ff_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_FAST_LIB)
+
+# Timing of a stage at one corner, in a session of its own: $(call top_report,ODB,REPORTS,PARASITICS,CORNER)
+top_report = TOP_ODB=$(1) TOP_REPORTS=$(2) TOP_PARASITICS=$(3) TOP_SDC=$(TOP_SDC) TOP_LABEL=func_$(4) \
+	TOP_RC=$(PLATFORM_DIR)/setRC.tcl TOP_RCX=$(TOP_RCX) TOP_LIBERTY='$(top_liberty_$(4))' \
+	$(PNR_BATCH) $(TOP_FLOW)/report_corner.tcl > $(2)/report_func_$(4).log 2>&1 || { tail -20 $(2)/report_func_$(4).log; exit 1; }
+top_reports = $(call top_report,$(1),$(2),$(3),slow) && $(call top_report,$(1),$(2),$(3),fast) && \
+	for label in func_slow func_fast; do echo "$$label"; sed 's/^/  /' $(2)/summary_$$label.txt; done
+
+# Recovery of SLVT by slack after a stage, with the stage's own SDC, which holds the propagated clocks:
+# $(call top_vt_recover,ODB,SDC,REPORTS). It judges by placement estimates, which cost slack on routes
+# (run 007), so the limit keeps only a point under the cap of 25%.
+TOP_ROUTE_SLVT_LIMIT := 0.24
+top_vt_recover = VT_ODB=$(1) VT_ODB_OUT=$(1) VT_SDC=$(2) VT_RC=$(PLATFORM_DIR)/setRC.tcl VT_SLVT_LIMIT=$(TOP_ROUTE_SLVT_LIMIT) \
+	VT_LIBERTY='$(top_liberty_slow)' $(PNR_BATCH) flow/common/vt_recover.tcl > $(3)/vt_recover.log 2>&1 \
+	|| { tail -20 $(3)/vt_recover.log; exit 1; }
+
+TOP_CTS := $(TOP_BUILD)/cts/$(TOP).odb
+TOP_GRT := $(TOP_BUILD)/grt/$(TOP).odb
+TOP_ROUTED := $(TOP_BUILD)/route/$(TOP).odb
+TOP_ROUTE_STAMPED := $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) tools/tools.mk
+
+.PHONY: cts-top grt-top route-top
+
+# CLOCK TREE
+# The SRAMs join the register tree once it stands, then the constraints are read again and setup and hold
+# are repaired.
+cts-top: $(TOP_CTS)
+
+$(TOP_BUILD)/cts.sha: $(TOP_PLACED) FORCE
+	$(call stamp,$(TOP_PLACED) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl \
+		$(TOP_FLOW)/report_corner.tcl flow/common/vt_recover.tcl,$(TOP_PNR_DONT_USE) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SLVT_LIMIT))
+
+$(TOP_CTS): $(TOP_BUILD)/cts.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
+	$(TOP_ROUTE_ORFS) do-cts > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	$(call top_vt_recover,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.sdc,$(@D))
+	@$(call top_reports,$(TOP_RESULTS)/4_cts.odb,$(@D),estimated)
+	cp $(TOP_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# Routing with repair of slews, loads, setup and hold on the routes' parasitics. The flow stops on overflow.
+grt-top: $(TOP_GRT)
+
+$(TOP_BUILD)/grt.sha: $(TOP_CTS) FORCE
+	$(call stamp,$(TOP_CTS) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl flow/common/vt_recover.tcl,$(TOP_PNR_DONT_USE) \
+		$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SLVT_LIMIT))
+
+$(TOP_GRT): $(TOP_BUILD)/grt.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_CTS) $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_CTS:.odb=.sdc) $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_ROUTE_ORFS) do-grt > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	$(call top_vt_recover,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.sdc,$(@D))
+	cp $(TOP_ORFS_HOME)/reports/asap7/$(TOP)/base/congestion*.rpt $(@D)/ 2>/dev/null || true
+	@$(call top_reports,$(TOP_RESULTS)/5_1_grt.odb,$(@D),routed)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+# Detailed routing of the global routes and filler cells in every gap of the rows, then timing on the
+# extracted wires.
+route-top: $(TOP_ROUTED)
+
+$(TOP_BUILD)/route.sha: $(TOP_GRT) FORCE
+	$(call stamp,$(TOP_GRT) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl,$(TOP_ROUTE_THREADS))
+
+$(TOP_ROUTED): $(TOP_BUILD)/route.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_GRT) $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_GRT:.odb=.sdc) $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 \
+		|| { tail -40 $(@D)/flow.log; exit 1; }
+	cp $(TOP_ORFS_HOME)/reports/asap7/$(TOP)/base/5_route_drc.rpt* $(@D)/ 2>/dev/null || true
+	@$(call top_reports,$(TOP_RESULTS)/5_route.odb,$(@D),extracted)
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Pictures come from OpenROAD, which reads the DEF beside the LEFs.
 top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \

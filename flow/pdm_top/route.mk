@@ -1,0 +1,27 @@
+# Stages after placement. Placement keeps config.mk alone, so a change here leaves the placed top as it is.
+include $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))/config.mk
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, in the same session. The tile's fast view
+# is passed in by the make target.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_FAST_LIB)
+export SETUP_SLACK_MARGIN = 5
+# The SRAMs ask for about 50 ps of hold on every input, which the margin does not cover. Repair pads those
+# ends to their own limit, and the margin is kept for the tiles' ports.
+export HOLD_SLACK_MARGIN = 10
+# Repair after the tree took SLVT from 22.8% to 32.4% of the cells, more than recovery could take back
+# without losing setup (run 007). It sizes and buffers within each cell's own Vt.
+export SKIP_VT_SWAP = 1
+
+# CLOCK TREE
+# RVT buffers and a skew bound, as in the tile. The tree builder reads each tile's insertion delay from its
+# view and starts the tile's branch that much earlier.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -root_buf BUFx12_ASAP7_75t_R \
+	-buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The SRAMs' clock pins leave the net before the tree is built and join the register tree after it.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_FLOW_SDC = $(TOP_PROJECT)/constraints/pdm_top_func.sdc
