@@ -3,7 +3,7 @@ Clarence-PDM interface
 
 The macro ``pdm_top`` has a sample input on the south edge, a sample output on the north edge,
 and AHB-Lite, clocks, resets and test on the west edge. Number formats, the stages behind
-each port and the loops are specified in :doc:`plan`.
+each port and the loops are specified in the Clarence-PDM specification.
 
 Ports of pdm_top
 ----------------
@@ -90,22 +90,22 @@ writes. ``hrdata`` is 0 outside a read data phase. A halfword write takes its la
 Registers
 ---------
 
-=======  ============  ====  ==========  ==============================================
-offset   name          type  reset       fields
-=======  ============  ====  ==========  ==============================================
-0x00     ``ID``        RO    0x50444D31  identification
-0x04     ``CTRL``      RW    0x00000003  [0] ``LOOP_EN``, [1] ``TRACK_EN``,
-                                         [8] ``ACQUIRE``, [9] ``RESTART`` (commands)
-0x08     ``TONE_STEP`` RW    0x00000400  [15:0] ``F``
-0x0C     ``AVERAGE``   RW    0x00000806  [3:0] ``AVG_SHIFT``, [11:8] ``LOOP_AVG_SHIFT``
-0x10     ``GAIN``      RW    0x00000414  [4:0] ``MU_SHIFT``, [11:8] ``LOOP_INTERVAL``
-0x14     ``OFFSET``    RW    0x00000000  [10:0] offset override and start of acquisition
-0x20     ``STATUS``    RO    0x00000000  [10:0] ``D``, [16] ``ACQUIRING``, [17] ``LOCKED``,
-                                         [18] ``TIMEOUT``, [19] ``CONFIGURED``
-0x24     ``TONE``      RO    0x00000000  [15:0] ``T`` real, [31:16] ``T`` imaginary,
-                                         sign-extended
-0x28     ``PHASE``     RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[19:4]``
-=======  ============  ====  ==========  ==============================================
+=======  ==============  ====  ==========  ==============================================
+offset   name            type  reset       fields
+=======  ==============  ====  ==========  ==============================================
+0x00     ``ID``          RO    0x50444D31  identification
+0x04     ``CTRL``        RW    0x00000003  [0] ``LOOP_EN``, [1] ``TRACK_EN``,
+                                           [8] ``ACQUIRE``, [9] ``RESTART`` (commands)
+0x08     ``TONE_STEP``   RW    0x00000400  [15:0] ``F``
+0x0C     ``AVERAGE``     RW    0x00000806  [3:0] ``AVG_SHIFT``, [11:8] ``LOOP_AVG_SHIFT``
+0x10     ``GAIN``        RW    0x00000414  [4:0] ``MU_SHIFT``, [11:8] ``LOOP_INTERVAL``
+0x14     ``OFFSET``      RW    0x00000000  [10:0] offset override and start of acquisition
+0x20     ``STATUS``      RO    0x00000000  [10:0] ``D``, [16] ``ACQUIRING``, [17] ``LOCKED``,
+                                           [18] ``TIMEOUT``, [19] ``CONFIGURED``
+0x24     ``TONE``        RO    0x00000000  [15:0] ``T`` real, [31:16] ``T`` imaginary,
+                                           sign-extended
+0x28     ``PHASE``       RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[19:4]``
+=======  ==============  ====  ==========  ==============================================
 
 Unlisted bits read as 0. The command bits read as 0. Writing 1 to a command bit makes it
 pending, which takes a write that includes byte lane 1 of ``CTRL``. ``OFFSET`` stores its 11

@@ -13,7 +13,7 @@ The macro has two levels. ``pdm_top`` holds the input feeder, the delay buffer w
 128x64 two-port SRAMs, the tone estimator, the Jones tracker, the carrier unit, the delay
 loop and the AHB-Lite control. ``pdm_tile`` is a hardened partition placed eight times. Tile
 ``k`` processes lanes ``2k`` and ``2k+1``. Ports and registers are listed in
-:doc:`interface`.
+the Clarence-PDM interface.
 
 Number formats
 --------------
@@ -369,14 +369,14 @@ reset. Until the first transfer is applied, the compute domain works with the re
 values. In ``test_mode`` every internal reset is held inactive, so shifting
 never resets a domain. Only control state is reset, not data registers.
 
-===========  ====================================  =====================================
-reset        minimum length                        what it clears
-===========  ====================================  =====================================
-``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``  compute control, flags, loops, ``ack``,
-                                                   ``sreq``, tiles' valid pipeline
-``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``  shadows to their reset values, ``req``,
-                                                   ``sack``, status copy
-===========  ====================================  =====================================
+===========  ========================================  =======================================
+reset        minimum length                            what it clears
+===========  ========================================  =======================================
+``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``    compute control, flags, loops, ``ack``,
+                                                       ``sreq``, tiles' valid pipeline
+``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    shadows to their reset values, ``req``,
+                                                       ``sack``, status copy
+===========  ========================================  =======================================
 
 The lengths let each side see the other's reset through its synchronizer and clear its
 toggles before the reset ends.
