@@ -24,48 +24,51 @@ from the second.
        needs, and keeps the entry before it in ``prev``. Any change of offset is a
        realignment in which one word leaves invalid, so no change needs an extra read. The
        loop steps only during acquisition (S1).
-     - Bench runs ``offsets`` and ``loop_walk``, bit-exact against the model
+     - Bench runs ``offsets`` (jumps both ways) and ``loop`` (monotone walks), bit-exact against
+       the model
    * - R2
      - At offset 5 the first valid word after reset takes lanes 0 to 4 from an entry never
        written, and 160 bits of X reach the loop and ``out_valid``.
      - high
      - A word is valid only when ``cur`` and, for a nonzero lane shift, ``prev`` were valid.
        The flag array is reset with the compute domain.
-     - Bench run ``valid_gaps`` at offsets 0 and 5; four-state simulation after reset
+     - Bench run ``offsets`` with ``in_valid`` gaps at offsets 0 and 5; four-state simulation
+       after reset
    * - R3
      - Two AHB writes on consecutive ``hclk`` cycles change the bank while the compute side
        captures it. After an even number of writes a compute reset reloads nothing.
      - high
      - Shadows, a bank held from its copy to its acknowledge, and a forced transfer after
        either reset.
-     - Bench run ``resets`` with back-to-back writes and each reset in each cycle of a
-       transfer
+     - Bench runs ``ahb`` (back-to-back writes) and ``reset_transfer`` (each reset in each cycle
+       of a transfer)
    * - R4
      - A write in the first cycle after ``hresetn`` rises completes with OKAY while a
        synchronizer still holds the slave in reset, and is lost.
      - medium
      - The fabric domain uses ``hresetn`` directly and synchronizes it only into the compute
        domain.
-     - Bench run ``first_access``
+     - Bench run ``reset_transfer``, an access in the first cycle after each reset
    * - R5
      - The only ASAP7 flop with an asynchronous reset has no scan form.
      - medium
      - Every reset is synchronous, synchronizers are plain flops, and internal resets are
        held inactive in ``test_mode``.
-     - Scan shift simulation through every chain
+     - Scan shift simulation through the tile's five chains; the top's chains are not stitched
+       yet
    * - R6
      - The carrier budget left out the wait for the next fourth-cycle update and timed three
        CORDIC iterations in one cycle, which do not fit at SS.
      - high
      - Two iterations a cycle, twelve in all, and the wait counted: 19 of 20 cycles.
-     - Bench run ``carrier_latency`` at the worst update phase; placed timing of the CORDIC
+     - Bench run ``carrier`` at every update phase; placed timing of the CORDIC
    * - R7
      - Every estimate is taken ahead of the buffer, so the offset changes none of them and
        the loop gradient is always zero.
      - medium
      - A second correlator on lane 0 of the launched word, with the phase tile 0 gives it,
        measures the residual after the folded coefficients.
-     - Bench run ``loop_acquire`` from both sides
+     - Bench run ``loop``, acquisition from below and from above
    * - R8
      - A common phase and a retarder give the same averaged tone, but leave Y rotated by
        different angles.
@@ -78,7 +81,7 @@ from the second.
      - high
      - A west region of about 10 um, a south margin of 8 to 10 um and a north strip of rows
        with taps of our own.
-     - Floorplan check in CI; electrical check of the first full pass
+     - Floorplan checks of both levels; the top's electrical check is not run yet
    * - R10
      - "52% at the top" did not say what is counted.
      - medium
@@ -89,7 +92,7 @@ from the second.
      - The SRAM Liberty's clock power adds about 5.7 mW to the 2 mW assumed for each SRAM.
      - medium
      - The power run reads a copy of the SRAM Liberty without power groups.
-     - Power and IR-drop checks of the first full pass
+     - Power and IR-drop checks of the top's first full pass, not run yet
    * - R12
      - A tile of 45,000 cells passes the size check set at 1.5 times 34,700.
      - medium
@@ -102,21 +105,22 @@ from the second.
      - high
      - The loop steps only during acquisition, with ``out_valid`` low, and then holds the
        offset until an ``ACQUIRE`` command or a reset.
-     - Bench runs ``loop_acquire`` and ``workload`` (no valid word during steps)
+     - Bench runs ``loop`` and ``workload``, ``out_valid`` against the model in every cycle
    * - S2
      - With ``W11`` held real and positive, a polarization passing through a full swap traps
        the tracker at ``W11 = 0`` with 70% of the tone left in Y.
      - high
      - ``W11`` is complex. Each LMS step is a small SU(2) rotation from ``vx * conj(vy)``
        followed by a Newton normalization, with no sign or phase constraint.
-     - Bench run ``workload`` with a rotation through a full swap
+     - Bench run ``workload``, whose rotation passes a full swap and whose tracker must then
+       still follow the channel
    * - S3
      - From an odd offset a falling loop needs two new rows of one SRAM in one cycle, and a
        wrong sample leaves valid by the third crossing.
      - high
      - Not applicable to the built buffer: all SRAMs read one entry for the current offset,
        and offset changes realign with one invalid word. Overrides accept every offset.
-     - Bench runs ``offsets`` and ``loop_walk`` from an odd override
+     - Bench runs ``offsets`` (odd offsets and jumps) and ``loop``
    * - S4
      - A compute reset clears ``ack``, which the fabric side takes as the acknowledge of a
        write made in the same window, and a mixed bank is applied later.
@@ -124,4 +128,4 @@ from the second.
      - The compute reset is synchronized into the fabric domain. While it is seen, ``req``
        is held at 0, the bank is held and the acknowledge is ignored. A forced transfer
        follows.
-     - Bench run ``resets``, compute reset at each cycle of a transfer
+     - Bench run ``reset_transfer``, compute reset at each cycle of a transfer
