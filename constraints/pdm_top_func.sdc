@@ -55,11 +55,26 @@ set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Compute reset and test ports at half the compute period
-set test_in [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_in [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$compute -max 470.5 $test_in
 set_input_delay {*}$compute -min 0 $test_in
-set_output_delay {*}$compute -max 470.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$compute -min 0 [get_ports {scan_out[*]}]
+
+# Scan ports at half the period of their chain's clock. The top's last chain holds the fabric domain's
+# flops, and every other chain those of the compute domain.
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend compute_scan_in "scan_in\[$chain\]"
+  lappend compute_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$compute -max 470.5 [get_ports $compute_scan_in]
+set_input_delay {*}$compute -min 0 [get_ports $compute_scan_in]
+set_output_delay {*}$compute -max 470.5 [get_ports $compute_scan_out]
+set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
+set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # In operation scan_en is 0, so no flop in a tile takes its scan input. The tile's view is written with
 # scan_en free for both modes and still checks setup at these pins, which only the shift mode needs.

@@ -52,17 +52,22 @@ set test_in [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$compute -max 2500 $test_in
 set_input_delay {*}$compute -min 0 $test_in
 
-# The chains of each domain start and end at these ports, so they count against both clocks.
-set scan_in [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
-set_input_delay {*}$compute -max 2500 $scan_in
-set_input_delay {*}$compute -min 0 $scan_in
-set_input_delay {*}$fabric -max 2500 -add_delay $scan_in
-set_input_delay {*}$fabric -min 0 -add_delay $scan_in
-set_output_delay {*}$compute -max 2500 $scan_out
-set_output_delay {*}$compute -min 0 $scan_out
-set_output_delay {*}$fabric -max 2500 -add_delay $scan_out
-set_output_delay {*}$fabric -min 0 -add_delay $scan_out
+# Scan ports against their own chain's clock. The top's last chain holds the fabric domain's flops, and
+# every other chain those of the compute domain.
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend compute_scan_in "scan_in\[$chain\]"
+  lappend compute_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$compute -max 2500 [get_ports $compute_scan_in]
+set_input_delay {*}$compute -min 0 [get_ports $compute_scan_in]
+set_output_delay {*}$compute -max 2500 [get_ports $compute_scan_out]
+set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
+set_input_delay {*}$fabric -max 2500 [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric -max 2500 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # CROSSINGS
 # The clocks are asynchronous. Every path between them, and from rst_n, ends at a synchronizer's first

@@ -438,3 +438,9 @@ within one clock domain, hold at most 1,000 flops each and never end on a synchr
 first stage. The clock gate ``pdm_clock_gate`` passes the clock whenever ``scan_en`` is 1.
 Scan outputs are gated by ``test_mode``. The RTL declares the scan ports, with outputs tied
 low until the chains are stitched.
+
+The macro has 48 chains. Chains 0 to 39 are the tiles' own, five in each tile, and run from the
+top's ``scan_in`` ports through the tile and back out through ``scan_out``. Chains 40 to 47 hold the
+top's own 6,439 flops and are stitched by location after global placement: chains 40 to 46 take the
+6,255 flops of ``clk`` (891 to 894 each) and chain 47 the 184 flops of ``hclk``. The functional
+constraints hold each scan port to half of its own chain's clock period.
