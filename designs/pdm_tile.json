@@ -67,7 +67,8 @@
       "+test=reset_transfer",
       "+test=reset_traffic",
       "+test=loop",
-      "+test=retarder"
+      "+test=retarder",
+      "+test=shift_limit"
     ],
     "timescale": "1ns/1ps"
   },
