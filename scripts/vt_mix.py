@@ -9,7 +9,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 MASTER = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
-def count_flavours(path):
+def count_flavours(path, macros):
     counts = {name: 0 for name in FLAVOURS.values()}
     other = []
     inside = False
@@ -26,7 +26,7 @@ def count_flavours(path):
             if not match:
                 continue
             master = match.group(2)
-            if PHYSICAL.match(master):
+            if PHYSICAL.match(master) or master in macros:
                 continue
             flavour = MASTER.search(master)
             if flavour:
@@ -41,9 +41,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--max-slvt", type=float, required=True, help="largest SLVT share in percent")
     parser.add_argument("--min-rvt", type=float, required=True, help="smallest RVT share in percent")
+    parser.add_argument("--macro", action="append", default=[], help="master of a macro, left out of the count")
     args = parser.parse_args()
 
-    counts, other = count_flavours(args.def_file)
+    counts, other = count_flavours(args.def_file, set(args.macro))
     cells = sum(counts.values()) + len(other)
     if cells == 0:
         print(f"FAIL cells: no logic cells in {args.def_file}")

@@ -82,3 +82,11 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# SHIFT HOLD
+# Hold on the scan paths, which the timing repair above left out, is repaired with scan enable free.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_vt_swap
+detailed_placement
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement

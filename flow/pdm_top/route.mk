@@ -25,3 +25,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_FLOW_SDC = $(TOP_PROJECT)/constraints/pdm_top_func.sdc
+
+# GLOBAL ROUTE
+# Repair keeps to the limits on nets into and over the macros.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_PROJECT)/tools/top_aim.tcl
+
+# GDS
+# The tiles' layout is merged from their own GDS. The SRAMs have none.
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)

@@ -43,7 +43,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) $(PNR_ORFS_VARS)
 
 # Scripts of the stages through placement. Those of the later stages leave the placed top as it is.
-TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl eco.tcl)
 TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard $(TOP_FLOW)/*.tcl))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
@@ -115,24 +115,36 @@ $(TOP_PLACED): $(TOP_BUILD)/place.sha
 
 $(TOP_PLACED_DEF): $(TOP_PLACED)
 
+# Netlist of the placed top, with its scan chains stitched, for the scan shift check
+TOP_PLACED_NETLIST := $(TOP_BUILD)/place/$(TOP).v
+
+$(TOP_PLACED_NETLIST): $(TOP_PLACED) $(TILE_FLOW)/write_netlist.tcl
+	TILE_ODB=$(TOP_PLACED) TILE_VERILOG=$@ $(PNR_BATCH) $(TILE_FLOW)/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -20 $(@D)/netlist.log; exit 1; }
+
 # STAGES AFTER PLACEMENT
 # Both corners are loaded from here on, from route.mk, with the tile's fast view beside its slow one.
 TOP_ROUTE_CONFIG := $(TOP_FLOW)/route.mk
 TOP_ROUTE_THREADS := 5
 TOP_TILE_FAST_LIB ?= $(TILE_BUILD)/abstract/$(TILE)_fast.lib
+TOP_TILE_GDS ?= $(TILE_BUILD)/final/$(TILE).gds
 TOP_ROUTE_ORFS := $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
-	TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB))
+	TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS))
 TOP_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
 
 top_liberty_slow = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 top_liberty_fast = $(call ff_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_FAST_LIB)
 
-# Timing of a stage at one corner, in a session of its own: $(call top_report,ODB,REPORTS,PARASITICS,CORNER)
-top_report = TOP_ODB=$(1) TOP_REPORTS=$(2) TOP_PARASITICS=$(3) TOP_SDC=$(TOP_SDC) TOP_LABEL=func_$(4) \
-	TOP_RC=$(PLATFORM_DIR)/setRC.tcl TOP_RCX=$(TOP_RCX) TOP_LIBERTY='$(top_liberty_$(4))' \
-	$(PNR_BATCH) $(TOP_FLOW)/report_corner.tcl > $(2)/report_func_$(4).log 2>&1 || { tail -20 $(2)/report_func_$(4).log; exit 1; }
-top_reports = $(call top_report,$(1),$(2),$(3),slow) && $(call top_report,$(1),$(2),$(3),fast) && \
-	for label in func_slow func_fast; do echo "$$label"; sed 's/^/  /' $(2)/summary_$$label.txt; done
+# Timing of a stage at one corner and mode, in a session of its own:
+# $(call top_report,ODB,REPORTS,PARASITICS,MODE,CORNER)
+top_report = TOP_ODB=$(1) TOP_REPORTS=$(2) TOP_PARASITICS=$(3) TOP_SDC=$(TOP_$(4)_SDC) TOP_LABEL=$(4)_$(5) \
+	TOP_RC=$(PLATFORM_DIR)/setRC.tcl TOP_RCX=$(TOP_RCX) TOP_LIBERTY='$(top_liberty_$(5))' \
+	$(PNR_BATCH) $(TOP_FLOW)/report_corner.tcl > $(2)/report_$(4)_$(5).log 2>&1 || { tail -20 $(2)/report_$(4)_$(5).log; exit 1; }
+top_reports = $(call top_report,$(1),$(2),$(3),func,slow) && $(call top_report,$(1),$(2),$(3),func,fast) && \
+	$(call top_report,$(1),$(2),$(3),shift,fast) && \
+	for label in func_slow func_fast shift_fast; do echo "$$label"; sed 's/^/  /' $(2)/summary_$$label.txt; done
+TOP_func_SDC := $(TOP_SDC)
+TOP_shift_SDC := $(TOP_SHIFT_SDC)
 
 # Recovery of SLVT by slack after a stage, with the stage's own SDC, which holds the propagated clocks:
 # $(call top_vt_recover,ODB,SDC,REPORTS). It judges by placement estimates, which cost slack on routes
@@ -145,7 +157,8 @@ top_vt_recover = VT_ODB=$(1) VT_ODB_OUT=$(1) VT_SDC=$(2) VT_RC=$(PLATFORM_DIR)/s
 TOP_CTS := $(TOP_BUILD)/cts/$(TOP).odb
 TOP_GRT := $(TOP_BUILD)/grt/$(TOP).odb
 TOP_ROUTED := $(TOP_BUILD)/route/$(TOP).odb
-TOP_ROUTE_STAMPED := $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) tools/tools.mk
+TOP_ROUTE_STAMPED := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
+	tools/tools.mk tools/top_aim.tcl
 
 .PHONY: cts-top grt-top route-top
 
@@ -189,21 +202,93 @@ $(TOP_GRT): $(TOP_BUILD)/grt.sha
 # DETAILED ROUTE
 # Detailed routing of the global routes and filler cells in every gap of the rows, then timing on the
 # extracted wires.
+TOP_DETAIL_THREADS := 8
+TOP_DETAIL_CPUS := 0-7
 route-top: $(TOP_ROUTED)
 
 $(TOP_BUILD)/route.sha: $(TOP_GRT) FORCE
-	$(call stamp,$(TOP_GRT) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl,$(TOP_ROUTE_THREADS))
+	$(call stamp,$(TOP_GRT) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl,$(TOP_DETAIL_THREADS))
 
 $(TOP_ROUTED): $(TOP_BUILD)/route.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TOP_GRT) $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_GRT:.odb=.sdc) $(TOP_RESULTS)/5_1_grt.sdc
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 \
-		|| { tail -40 $(@D)/flow.log; exit 1; }
+	taskset -c $(TOP_DETAIL_CPUS) $(TOP_ROUTE_ORFS) NUM_CORES=$(TOP_DETAIL_THREADS) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	cp $(TOP_ORFS_HOME)/reports/asap7/$(TOP)/base/5_route_drc.rpt* $(@D)/ 2>/dev/null || true
 	@$(call top_reports,$(TOP_RESULTS)/5_route.odb,$(@D),extracted)
 	cp $(TOP_RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
+
+# ECO
+# Setup and hold repair on the extracted wires of the routed top at both corners, hold on the scan paths,
+# then routing of the changed nets and new filler.
+TOP_ECO := $(TOP_BUILD)/eco/$(TOP).odb
+TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_SETUP_MARGIN := 5
+TOP_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+.PHONY: eco-top final-top signoff-top check-vt-top check-vt-top-bad-input
+eco-top: $(TOP_ECO)
+
+$(TOP_BUILD)/eco.sha: $(TOP_ROUTED) FORCE
+	$(call stamp,$(TOP_ROUTED) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/eco.tcl,$(TOP_PNR_DONT_USE) \
+		$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_FILL_CELLS) $(TOP_DETAIL_THREADS))
+
+$(TOP_ECO): $(TOP_BUILD)/eco.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	TOP_ODB=$(TOP_ROUTED) TOP_ECO_ODB=$@ TOP_SDC=$(TOP_SDC) TOP_REPORTS=$(@D) TOP_RC=$(PLATFORM_DIR)/setRC.tcl \
+		TOP_RCX=$(TOP_RCX) TOP_LIBERTY_SLOW='$(top_liberty_slow)' TOP_LIBERTY_FAST='$(top_liberty_fast)' \
+		TOP_DONT_USE='$(TOP_PNR_DONT_USE)' TOP_SIGNAL_LAYERS=M2-M7 TOP_CLOCK_LAYERS=M4-M7 \
+		TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_THREADS=$(TOP_DETAIL_THREADS) \
+		taskset -c $(TOP_DETAIL_CPUS) $(PNR_BATCH) $(TOP_FLOW)/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	@grep -A2 -E '^(before|after)' $(@D)/eco.log
+	cp $(TOP_ROUTED:.odb=.sdc) $(@D)/$(TOP).sdc
+
+# FINAL
+# Final database, DEF, netlist and GDS with the tiles' layout merged, then timing on extracted parasitics.
+TOP_FINAL := $(TOP_BUILD)/final/$(TOP).odb
+TOP_FINAL_DEF := $(TOP_BUILD)/final/$(TOP).def
+final-top: $(TOP_FINAL_DEF)
+
+$(TOP_BUILD)/final.sha: $(TOP_ECO) $(TOP_TILE_GDS) FORCE
+	$(call stamp,$(TOP_ECO) $(TOP_ROUTE_STAMPED) $(TOP_TILE_GDS) $(TOP_FLOW)/report_corner.tcl,$(TOP_ROUTE_THREADS))
+
+$(TOP_FINAL_DEF): $(TOP_BUILD)/final.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_ECO) $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_ECO:.odb=.sdc) $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ROUTE_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	$(TOP_ROUTE_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.v $(@D)/$(TOP).v
+	@$(call top_reports,$(TOP_FINAL),$(@D),extracted)
+	-$(call top_picture,$(TOP_RESULTS)/6_final.def,$(@D)/$(TOP).png)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# VT MIX
+# Shares of SLVT and RVT among the logic cells of the final top, with the tiles and SRAMs left out.
+TOP_VT_CHECK := $(PYTHON) scripts/vt_mix.py --max-slvt 25 --min-rvt 35 --macro $(TILE) --macro fakeregfile_128x64
+
+check-vt-top: $(TOP_FINAL_DEF)
+	$(TOP_VT_CHECK) --def $(TOP_FINAL_DEF)
+
+# The check must refuse a top whose RVT cells are all SLVT, and for that reason.
+check-vt-top-bad-input: $(TOP_FINAL_DEF)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TOP_FINAL_DEF) > $(TOP_BUILD)/final/vt_bad_input.def
+	@if $(TOP_VT_CHECK) --def $(TOP_BUILD)/final/vt_bad_input.def > $(TOP_BUILD)/final/vt_bad_input.log 2>&1; then \
+		cat $(TOP_BUILD)/final/vt_bad_input.log; echo "the check passed a top with no RVT cells"; exit 1; fi
+	@grep -F "FAIL slvt" $(TOP_BUILD)/final/vt_bad_input.log && grep -F "FAIL rvt" $(TOP_BUILD)/final/vt_bad_input.log \
+		|| { cat $(TOP_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# SIGN-OFF
+signoff-top: $(TOP_FINAL_DEF)
+	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP) $(SIGNOFF_ARGS) > $(TOP_BUILD)/signoff.log 2>&1; \
+		status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
 
 # Pictures come from OpenROAD, which reads the DEF beside the LEFs.
 top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \

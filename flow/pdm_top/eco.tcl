@@ -1,0 +1,55 @@
+define_corners slow fast
+foreach lib $::env(TOP_LIBERTY_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(TOP_LIBERTY_FAST) { read_liberty -corner fast $lib }
+read_db $::env(TOP_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(TOP_RC)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_thread_count $::env(TOP_THREADS)
+set reports $::env(TOP_REPORTS)
+
+# EXTRACTED WIRES
+# Each corner is given the SPEF by name, so that the fast corner too is timed on the extracted wires.
+proc top_extract {name} {
+  extract_parasitics -ext_model_file $::env(TOP_RCX)
+  write_spef $::env(TOP_REPORTS)/$name.spef
+  foreach corner {slow fast} { read_spef -corner $corner $::env(TOP_REPORTS)/$name.spef }
+}
+proc top_slacks {label} {
+  puts "$label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  unset_case_analysis [get_ports scan_en]
+  puts "$label, scan enable free:"
+  report_worst_slack -min -digits 1
+  set_case_analysis 0 [get_ports scan_en]
+}
+top_extract before
+top_slacks before
+
+# REPAIR
+# Setup and hold in operation, then hold on the scan paths with scan enable free. Free, it is timed from
+# clk into the hclk registers' scan enable pins, so setup is repaired only with it held at 0.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# ROUTING OF THE CHANGES
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+write_db $::env(TOP_ECO_ODB)
+
+top_extract after
+top_slacks after
