@@ -287,12 +287,16 @@ TILE_ABSTRACT := $(TILE_BUILD)/abstract/$(TILE)_$(ABSTRACT_CORNER).lib
 
 abstract-tile: $(TILE_ABSTRACT)
 
+# The views are written from the functional SDC without its driving cells, which would count into every
+# arc, and with scan_en and test_mode left free, so that the shift paths through the tile keep their arcs.
+TILE_VIEW_SDC_DROP := ^set_driving_cell|^set_case_analysis .* \[get_ports (scan_en|test_mode)\]
+
 $(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha: $(TILE_FINAL_DEF) FORCE
-	$(call stamp,$(TILE_FINAL) $(TILE_SDC) $(TILE_FLOW)/abstract.tcl tools/tools.mk,$(ABSTRACT_CORNER))
+	$(call stamp,$(TILE_FINAL) $(TILE_SDC) $(TILE_FLOW)/abstract.tcl tools/tools.mk,$(ABSTRACT_CORNER) $(TILE_VIEW_SDC_DROP))
 
 $(TILE_ABSTRACT): $(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(TILE_SDC) > $(@D)/$(TILE)_views.sdc
+	grep -v -E '$(TILE_VIEW_SDC_DROP)' $(TILE_SDC) > $(@D)/$(TILE)_views.sdc
 	TILE_ODB=$(TILE_FINAL) TILE_SDC=$(@D)/$(TILE)_views.sdc TILE_LEF=$(@D)/$(TILE).lef TILE_LIB=$@ \
 		TILE_CORNER=$(ABSTRACT_CORNER) TILE_RC=$(TILE_RC) TILE_RCX=$(TILE_RCX) \
 		TILE_LIBERTY='$(tile_liberty_$(ABSTRACT_CORNER))' \
@@ -462,6 +466,10 @@ scan-shift-bad-input: $(SCAN_NETLIST) $(CELL_MODELS_STAMP)
 		|| { cat $(SCAN_BUILD)/bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
+include scripts/scan_top.mk
+include scripts/flat_timing.mk
+include scripts/signoff_inputs.mk
+
 # ==============================================================================
 # CI
 # ==============================================================================
@@ -489,7 +497,7 @@ ci-tools:
 # The command's own exit status is the verdict: PASS, PARTIAL and OPEN exit 0, FAIL and ERROR do not.
 ci_signoff = signoff run $(1) $(2) -j $(CI_JOBS) --out $(CI_DIR)/$(3) > $(CI_DIR)/$(3).out 2>&1; \
 	status=$$?; tail -25 $(CI_DIR)/$(3).out; exit $$status
-CI_FUNCTION := --only lock,design,bench,mutants
+CI_FUNCTION := --only lock,design,bench,mutants,coverage
 
 ci-tile-function:
 	$(call ci_signoff,signoff/$(TILE).toml,$(CI_FUNCTION),tile-function)
