@@ -27,6 +27,12 @@ export GDS_ALLOW_EMPTY = fake.*
 include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
 
+# The outer tiles' 64 unused sample inputs each stay on the tie cell that synthesis shares among them.
+# With a tie cell for each pin, 64 wires climbed the 1.5 um channel between T0 and T1 from its mouth and
+# left 48 shorts and spacing faults there after detailed routing. Repair still splits a tie net that
+# grows too long.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
 # Every flop becomes its scan twin right after the floorplan, with the tile's own swap script.
 export POST_FLOORPLAN_TCL = $(TOP_PROJECT)/flow/pdm_tile/scan_swap.tcl
 

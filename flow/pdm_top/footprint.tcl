@@ -42,6 +42,22 @@ proc top_tile_origin {x y orient width} {
   return [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
 }
 
+# A mirrored SRAM's pins are 24 nm wide at its east edge, 48 nm from the ends of its M4 supply stripes.
+# With an M5 track 8 nm inside that edge, the router put vias into the pins against those ends and left
+# 451 spacing faults at one SRAM. Each mirrored SRAM moves east by up to a track and a half, so that its edge
+# stands 26 nm past an M5 track and no track crosses a pin.
+proc top_sram_east_edge {x width} {
+  upvar #0 dbu dbu
+  set pitch [expr {round(0.048 * $dbu)}]
+  set x_dbu [expr {round($x * $dbu)}]
+  set phase [expr {($x_dbu + round($width * $dbu) - round(0.012 * $dbu)) % $pitch}]
+  set shift [expr {(round(0.026 * $dbu) - $phase) % $pitch}]
+
+  # Ten nanometres from the next pair's SRAM, their obstructions break the spacing rule on M1 to M3.
+  if {$shift < $pitch / 2} { incr shift $pitch }
+  return [expr {($x_dbu + $shift) / double($dbu)}]
+}
+
 # MACROS BY QUERY
 # Tiles and SRAMs are fixed here, so the macro placer that follows finds nothing left to place.
 set tiles [dict create]
@@ -100,7 +116,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set level [expr {$pair_columns == 4 ? 0 : $pair % 2}]
   set x [expr {$block_x0 + $column * $pair_width}]
   set y [expr {$sram_y + $level * $sram_height}]
-  top_place [dict get $srams [expr {2 * $pair}]] $x $y MY
+  top_place [dict get $srams [expr {2 * $pair}]] [top_sram_east_edge $x $sram_width] $y MY
   top_place [dict get $srams [expr {2 * $pair + 1}]] [expr {$x + $second}] $y R0
 }
 utl::info FLW 910 [format "Centre block %.3f to %.3f um, SRAMs in %d columns of pairs." $centre_x0 $centre_x1 $pair_columns]

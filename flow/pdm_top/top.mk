@@ -226,7 +226,7 @@ $(TOP_ROUTED): $(TOP_BUILD)/route.sha
 TOP_ECO := $(TOP_BUILD)/eco/$(TOP).odb
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_SETUP_MARGIN := 5
-TOP_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 .PHONY: eco-top final-top signoff-top check-vt-top check-vt-top-bad-input
 eco-top: $(TOP_ECO)
