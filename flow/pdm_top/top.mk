@@ -291,9 +291,9 @@ signoff-top: $(TOP_FINAL_DEF)
 		status=$$?; tail -40 $(TOP_BUILD)/signoff.log; exit $$status
 
 # Pictures come from OpenROAD, which reads the DEF beside the LEFs.
-top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
-	$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' TOP_DEF=$(1) TOP_IMAGE=$(2) openroad -no_init -exit $(TOP_FLOW)/picture.tcl \
-	> $(dir $(2))picture.log 2>&1
+TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(1) TOP_IMAGE=$(2) \
+	openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(dir $(2))picture.log 2>&1
 
 # FLOORPLAN CHECK
 # Utilization of both levels, channels, pin sides and orientations; TOP_CHECK_DEF may name a later DEF.
@@ -317,11 +317,10 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 # README PICTURE
-# A small picture of the placed top for the README, committed as doc/images/pdm_top.png.
+# A small picture of the final top for the README, committed as doc/images/pdm_top.png.
 .PHONY: picture-top
-picture-top: $(TOP_PLACED_DEF)
+picture-top: $(TOP_FINAL_DEF)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) \
-		$(TOP_SRAM_LEF) $(TOP_TILE_LEF)' TOP_DEF=$(TOP_PLACED_DEF) TOP_IMAGE=doc/images/pdm_top.png TOP_RESOLUTION=0.5 \
-		openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(TOP_FINAL_DEF) TOP_IMAGE=doc/images/pdm_top.png \
+		TOP_RESOLUTION=0.5 openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
