@@ -384,7 +384,8 @@ include flow/pdm_top/top.mk
 # ==============================================================================
 CHECKS_BUILD := build/own-checks
 
-.PHONY: four-state four-state-netlist four-state-bad-input scan-shift-tile scan-shift-bad-input
+.PHONY: four-state four-state-netlist four-state-final four-state-final-bad-input four-state-bad-input scan-shift-tile \
+	scan-shift-bad-input
 
 # CELL MODELS
 # The kit models its RVT cells only, so the LVT and SLVT models are copies with the names changed.
@@ -416,6 +417,22 @@ four-state:
 # The top's synthesized netlist with the kit's cell models, and the tiles as RTL.
 four-state-netlist: $(TOP_NETLIST) $(CELL_MODELS_STAMP)
 	@$(call four_state,$(TILE_RTL) $(TOP_NETLIST),$(cell_models),$(FOUR_STATE_BUILD)/netlist.log)
+
+# The final netlists of both levels, the routed tile's in all eight copies.
+FOUR_STATE_FINAL = rtl/pdm_pkg.sv $(dir $(TILE_FINAL_DEF))$(TILE).v $(dir $(TOP_FINAL_DEF))$(TOP).v
+
+four-state-final: $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
+	@$(call four_state,$(FOUR_STATE_FINAL),$(cell_models),$(FOUR_STATE_BUILD)/final.log)
+
+# The check must refuse the final top with one SRAM clocked behind a clock gate, and for that reason.
+four-state-final-bad-input: $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
+	@mkdir -p $(FOUR_STATE_BUILD)/gated_sram
+	@$(PYTHON) tests/cases/gate_sram_clock.py $(dir $(TOP_FINAL_DEF))$(TOP).v $(FOUR_STATE_BUILD)/gated_sram/$(TOP).v
+	@if ($(call four_state,$(filter-out %/$(TOP).v,$(FOUR_STATE_FINAL)) $(FOUR_STATE_BUILD)/gated_sram/$(TOP).v,$(cell_models),$(FOUR_STATE_BUILD)/gated_sram/sim.log)) \
+		> $(FOUR_STATE_BUILD)/gated_sram.log; then cat $(FOUR_STATE_BUILD)/gated_sram.log; echo "the check passed a gated SRAM clock"; exit 1; fi
+	@grep -m 1 -F 'FAIL out_valid unknown' $(FOUR_STATE_BUILD)/gated_sram.log \
+		|| { cat $(FOUR_STATE_BUILD)/gated_sram.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
 
 # A copy of the RTL with one reset taken out: $(call four_state_refusal,CASE,EXPECTED)
 four_state_refusal = rm -rf $(FOUR_STATE_BUILD)/$(1) && mkdir -p $(FOUR_STATE_BUILD)/$(1) && cp -r rtl $(FOUR_STATE_BUILD)/$(1)/ && \

@@ -1,6 +1,8 @@
 # SRAM CLOCK PINS
 # Each pin joins the leaf net of its own clock whose driver stands nearest to it. A leaf is a net of the
 # tree that drives register clock pins, and its root is found by walking up through the tree's buffers.
+# The walk stops at any other cell, so that no SRAM hangs behind a clock gate, as two did in run 008's
+# first layout.
 set block [ord::get_db_block]
 
 proc top_clock_root {net} {
@@ -11,6 +13,9 @@ proc top_clock_root {net} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} { return "" }
+
+    # A leaf behind a clock gate is no leaf of the free-running tree.
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
     set input ""
     foreach iterm [[$driver getInst] getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -38,26 +43,43 @@ foreach net [$block getNets] {
   lappend leaves [list $net [$driver getInst] [top_clock_root $net]]
 }
 
+# Each SRAM gets a buffer of its own at its clock pins, fed from the net that feeds the nearest leaf
+# buffer, so that it is clocked at a leaf's latency. Hung on the leaf itself, two SRAMs with their wire
+# loaded one leaf with 112 fF and a slew of 230 ps, which cost its registers 130 ps.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set sram_nets [dict create]
 set joined 0
 foreach entry $::top_sram_clocks {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net driver root
-    if {$root ne $root_name} continue
-    lassign [$driver getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  if {![dict exists $sram_nets $inst_name]} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net driver root
+      if {$root ne $root_name} continue
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} { utl::error FLW 931 "No leaf of the clock tree for $inst_name/$pin." }
+    set index [dict size $sram_nets]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells "sram_clock_buffer_$index"]
+    dict set sram_nets $inst_name $net
   }
-  if {$best eq ""} { utl::error FLW 931 "No leaf of the clock tree for $inst_name/$pin." }
-  $iterm connect $best
+  $iterm connect [dict get $sram_nets $inst_name]
   incr joined
 }
 utl::info FLW 932 "SRAM clock pins on the register tree: $joined."
