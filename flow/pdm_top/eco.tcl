@@ -37,29 +37,6 @@ top_slacks before
 # clk into the hclk registers' scan enable pins, so setup is repaired only with it held at 0.
 remove_fillers
 global_route -start_incremental
-
-# PORT BUFFERS
-# The flow buffers no port under case analysis, such as the scan outputs that test_mode gates. Each
-# output driven by logic gets a buffer at its pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set driver ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
-  }
-  if {$driver eq "" || [regexp {^(BUF|TIE)} [$driver getName]]} continue
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $dbu) / double($dbu)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
-  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
-    -buffer_name "[$bterm getName]_buffer"
-  incr buffered
-}
-puts "port buffers: $buffered"
 repair_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose

@@ -125,6 +125,17 @@ foreach port [lsort [dict keys $domains]] {
   }
 }
 if {$chain != $first_chain + $chains} { utl::error FLW 943 "Stitched [expr {$chain - $first_chain}] of $chains chains." }
+
+# TILE CHAIN OUTPUTS
+# The tiles' chains leave through the RTL's gates with test_mode, whose outputs the flow leaves without
+# a port buffer, since they are constant under the functional constraints.
+for {set chain 0} {$chain < $first_chain} {incr chain} {
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_port getNet]
+  $out_port disconnect
+  $out_port connect [odb::dbNet_create $block "scan_out_port_$chain"]
+  top_port_buffer $out_port "scan_out_buffer_$chain" output $out_net
+}
 global_connect
 
 # MARGINS
