@@ -33,7 +33,7 @@ from the second.
      - A word is valid only when ``cur`` and, for a nonzero lane shift, ``prev`` were valid.
        The flag array is reset with the compute domain.
      - Bench run ``offsets`` with ``in_valid`` gaps at offsets 0 and 5; four-state simulation
-       after reset
+       after reset on the RTL, the synthesized netlist and the final netlists of both levels
    * - R3
      - Two AHB writes on consecutive ``hclk`` cycles change the bank while the compute side
        captures it. After an even number of writes a compute reset reloads nothing.
@@ -54,8 +54,8 @@ from the second.
      - medium
      - Every reset is synchronous, synchronizers are plain flops, and internal resets are
        held inactive in ``test_mode``.
-     - Scan shift simulation through the tile's five chains; the top's chains are not stitched
-       yet
+     - Scan shift simulation through every chain of both levels, on the final netlists: the
+       tile's five and the top's 48
    * - R6
      - The carrier budget left out the wait for the next fourth-cycle update and timed three
        CORDIC iterations in one cycle, which do not fit at SS.

@@ -444,3 +444,9 @@ top's ``scan_in`` ports through the tile and back out through ``scan_out``. Chai
 top's own 6,439 flops and are stitched by location after global placement: chains 40 to 46 take the
 6,255 flops of ``clk`` (891 to 894 each) and chain 47 the 184 flops of ``hclk``. The functional
 constraints hold each scan port to half of its own chain's clock period.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit e0f4c22. The first full pass of both levels to GDS and sign-off called
+for no change to it. A later change needs a reason from a report, a review or a failing test.

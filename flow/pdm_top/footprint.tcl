@@ -58,6 +58,17 @@ proc top_sram_east_edge {x width} {
   return [expr {($x_dbu + $shift) / double($dbu)}]
 }
 
+# An unmirrored SRAM's pins lie at its west edge. The same clearance, mirrored, puts that edge 22 nm
+# past an M5 track. At 12 nm past one, bank 7 kept a short and two spacing faults at its pins.
+proc top_sram_west_edge {x} {
+  upvar #0 dbu dbu
+  set pitch [expr {round(0.048 * $dbu)}]
+  set x_dbu [expr {round($x * $dbu)}]
+  set phase [expr {($x_dbu - round(0.012 * $dbu)) % $pitch}]
+  set shift [expr {($phase - round(0.022 * $dbu)) % $pitch}]
+  return [expr {($x_dbu - $shift) / double($dbu)}]
+}
+
 # MACROS BY QUERY
 # Tiles and SRAMs are fixed here, so the macro placer that follows finds nothing left to place.
 set tiles [dict create]
@@ -117,7 +128,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$block_x0 + $column * $pair_width}]
   set y [expr {$sram_y + $level * $sram_height}]
   top_place [dict get $srams [expr {2 * $pair}]] [top_sram_east_edge $x $sram_width] $y MY
-  top_place [dict get $srams [expr {2 * $pair + 1}]] [expr {$x + $second}] $y R0
+  top_place [dict get $srams [expr {2 * $pair + 1}]] [top_sram_west_edge [expr {$x + $second}]] $y R0
 }
 utl::info FLW 910 [format "Centre block %.3f to %.3f um, SRAMs in %d columns of pairs." $centre_x0 $centre_x1 $pair_columns]
 
