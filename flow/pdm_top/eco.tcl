@@ -37,6 +37,13 @@ top_slacks before
 # clk into the hclk registers' scan enable pins, so setup is repaired only with it held at 0.
 remove_fillers
 global_route -start_incremental
+
+# Slews and loads with the test inputs free. Under case analysis their nets are left out, and the
+# routed scan enable tree put 15 scan-enable pins over the slew limit at SS. Sign-off read 390 ps on
+# a net that our extraction kept under the limit of 320 ps, so the repair keeps a margin of 30%.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose

@@ -128,13 +128,17 @@ if {$chain != $first_chain + $chains} { utl::error FLW 943 "Stitched [expr {$cha
 
 # TILE CHAIN OUTPUTS
 # The tiles' chains leave through the RTL's gates with test_mode, whose outputs the flow leaves without
-# a port buffer, since they are constant under the functional constraints.
+# a port buffer, since they are constant under the functional constraints. Each gate moves to a net of
+# its own, because a net that keeps the port's name is the port in the written netlist.
 for {set chain 0} {$chain < $first_chain} {incr chain} {
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set out_net [$out_port getNet]
-  $out_port disconnect
-  $out_port connect [odb::dbNet_create $block "scan_out_port_$chain"]
-  top_port_buffer $out_port "scan_out_buffer_$chain" output $out_net
+  set gate_net [odb::dbNet_create $block "scan_out_tile_${chain}_net"]
+  foreach iterm [[$out_port getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  top_port_buffer $out_port "scan_out_buffer_$chain" output $gate_net
 }
 global_connect
 
