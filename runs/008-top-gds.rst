@@ -86,13 +86,19 @@ the hold-buffer masters (``HB*``) that repair had given the flow's own port buff
 added 134 buffers, and sign-off then found 28 slews over 320 ps at their inputs, 266 nets without
 complete parasitics and power stopped on the bracketed names. The stitcher now puts a BUFx2 at each
 of the 40 ports of the tiles' chains after global placement, so placement repair and the router
-treat them as any other net, and the ECO only repairs timing.
+treat them as any other net. Its first version left each gate on a net named like its port, which
+the written netlist takes for the port itself, and sign-off's structure check found 40 loops and 40
+ports driven twice. Each gate now moves to a net of its own.
 
 ECO
 ---
 
-The ECO runs setup and hold repair at both corners on the extracted wires, then hold again with
-``scan_en`` free, and routes the changes. It first stopped on ``DPL-0050``, because its filler list
+The ECO first repairs slews and loads with ``scan_en`` and ``test_mode`` free, keeping 30% of the
+limit in hand. Under case analysis their nets are left out of every repair after the tree, and a
+sign-off run found 15 scan-enable pins at up to 390 ps against the limit of 320 ps, on nets that our
+extraction kept under it. The repair resized 13 cells and added 10 buffers. The ECO then runs setup
+and hold repair at both corners on the extracted wires, hold again with ``scan_en`` free, and routes
+the changes. It first stopped on ``DPL-0050``, because its filler list
 had no SLVT fillers. On the final layout it added 741 hold buffers with ``scan_en`` at 0 and 79 with
 it free, took hold at FF from +5.4 to +10.4 ps with setup at SS at +17.3 ps, and its detailed route
 left no violation.
