@@ -35,11 +35,15 @@ The run was still going when this record was written. The checks that had ended,
   PASS  routing      6 of 6 items passed
   PASS  bench        14 of 14 items passed
   OPEN  ir           0 of 2 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  gatesim      20 of 20 items passed
   N/A   rebuilt, frozen, antenna
 
-Still running: drc, gatesim, mutants, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record. The DRC deck runs in 116 windows of the GDS, two at a time, and had finished 32 of
-them after 30 minutes; their markers are mostly of the kinds that the tile's run counted as the
+Still running: drc, mutants, levels, goals, faults and record. The DRC deck runs in 116 windows of the GDS, two at a time, and had finished 32 of
+them after 30 minutes and 62 after 45; their markers are mostly of the kinds that the tile's run counted as the
 deck's own (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``V7.M8.AUX.2``), and no verdict on them is given here.
 The rtl check proved the final netlist against the RTL except 1,062 of 24,328 compare points, which
 rest on 20,000 random cycles, in the aligner's products among others. The power check counts each
