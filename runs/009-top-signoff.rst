@@ -12,42 +12,25 @@ port-named nets (structure) and the scan-enable slews (electrical).
 Checks
 ------
 
-The run was still going when this record was written. The checks that had ended, from
-``build/pdm_top/signoff.log``::
+The run ended ``SIGNOFF OPEN pdm_top (not signed off): 27 passed; open: size, ir`` after 80
+minutes. From ``build/pdm_top/signoff.log``::
 
-  PASS  lock         2 of 2 items passed
-  OPEN  size         1 of 2 items passed
-  PASS  placement    4 of 4 items passed
-  PASS  design       14 of 14 items passed
-  PASS  structure    7 of 7 items passed
-  PASS  grid         7 of 7 items passed
-  PASS  crossings    9 of 9 items passed
-  PASS  lvs          7 of 7 items passed
-  PASS  macros       11 of 11 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  electrical   13 of 13 items passed
-  PASS  parasitics   3 of 3 items passed
-  PASS  slack        36 of 36 items passed
-  PASS  corners      11 of 11 items passed
-  PASS  coverage     5 of 5 items passed
-  PASS  rtl          7 of 7 items passed
-  PASS  power        4 of 4 items passed
-  PASS  routing      6 of 6 items passed
-  PASS  bench        14 of 14 items passed
-  OPEN  ir           0 of 2 items passed
-  PASS  clocks       16 of 16 items passed
-  PASS  exceptions   3 of 3 items passed
-  PASS  constrained  19 of 19 items passed
-  PASS  sdc          21 of 21 items passed
-  PASS  gatesim      20 of 20 items passed
-  N/A   rebuilt, frozen, antenna
+  PASS  lock, placement, design, structure, grid, crossings, lvs, macros, equiv, electrical,
+        parasitics, slack, corners, coverage, rtl, power, routing, bench, clocks, exceptions,
+        constrained, sdc, gatesim, mutants, drc, levels, goals
+  OPEN  size, ir
+  N/A   rebuilt, frozen, antenna, faults, record (16 figures written to runs/signoff.csv)
 
-Still running: drc, mutants, levels, goals, faults and record. The DRC deck runs in 116 windows of the GDS, two at a time, and had finished 32 of
-them after 30 minutes and 62 after 45; their markers are mostly of the kinds that the tile's run counted as the
-deck's own (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``V7.M8.AUX.2``), and no verdict on them is given here.
-The rtl check proved the final netlist against the RTL except 1,062 of 24,328 compare points, which
-rest on 20,000 random cycles, in the aligner's products among others. The power check counts each
-tile with the 9.383 mW of its own run and each SRAM with the 2 mW of the limits.
+Notes that bound these passes:
+
+* drc ran the kit's deck on 116 of the die's 580 windows, as sign-off draws them, and left 74,983
+  markers in 15 rules that stock blocks break too unjudged. The SRAMs are black boxes there.
+* rtl proved the final netlist against the RTL except 1,062 of 24,328 compare points, which rest on
+  20,000 random cycles, in the aligner's products among others.
+* power counts each tile with the 9.383 mW of its own run and each SRAM with the 2 mW of the limits:
+  128.0 mW in all, 91.3 mW of it in the macros, at the workload.
+* mutants caught 30 of 30 and 19 of 20; the survivor is number 96, as before.
+* Clock figures: skew 31.2 ps, latency 554 ps, clock slew 30.6 ps, port skew 19.8 ps.
 
 The two open checks are in ``signoff/pending``::
 

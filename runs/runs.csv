@@ -7,4 +7,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 006,2026-12-25,pdm_top,place,0.0,0.0,18.7,,,82159,10439.8,"second repair without pass limit and Vt recovery; +2.3 ps at SS with ideal clocks; SLVT/LVT/RVT 22.9/39.3/37.8%; 572 x 97 um"
 007,2026-12-25,pdm_top,grt,-65.0,-18507.6,4.9,0,,100273,12199.1,"clock tree +2.8 ps at SS, hold +10.0 ps at FF; global route -65.0 ps at SS with 673 ends failing, hold +4.9 ps at FF; SLVT/LVT/RVT 19.8/31.7/48.5%; tiles moved onto the M4/M5 tracks and placed again (+3.8 ps); detailed route not run"
 008,2026-12-25,pdm_top,gds,17.3,0.0,10.4,0,0,92006,11693.8,"stitched chains 40-47; noise cures off at global route; SRAM pin edges off the M5 tracks, shared tie cells, SRAM clocks on buffers of their own from the free-running tree; final +17.3 ps setup SS, +10.4 ps hold FF in both modes; SLVT/RVT 20.8/45.8%; no router violation"
-009,2026-12-25,pdm_top,signoff,26.7,0.0,10.3,0,,92016,11693.8,"whole sign-off run on run 008's layout, unfinished at this record: 24 checks pass, size and ir open (69,463 cells; drop 2.69% VDD, 2.77% VSS); drc, mutants, levels, goals, faults and record still running; flat timing passes (+19.0 ps setup SS, +10.3 ps hold FF)"
+009,2026-12-25,pdm_top,signoff,26.7,0.0,10.3,0,0,92016,11694.6,"whole sign-off run on run 008's layout: SIGNOFF OPEN, 27 passed, size and ir open (69,463 cells; drop 2.69% VDD, 2.77% VSS); power 128.0 mW at the workload; flat timing passes (+19.0 ps setup SS, +10.3 ps hold FF)"
