@@ -45,9 +45,9 @@ TILE_CONFIG := $(TILE_FLOW)/config.mk
 # tile and change nothing in it.
 TILE_FLOW_SCRIPTS := $(addprefix $(TILE_FLOW)/,pdn.tcl picture.tcl pins.tcl report_place.tcl scan_stitch.tcl \
 	scan_swap.tcl tapcell.tcl write_def.tcl)
+# The outline is fixed from the RTL freeze on. The utilization that it gives is measured, 58% at the freeze.
+TILE_DIE := 45.846 81.810
 TILE_UTILIZATION := 0.58
-# Die height of the tile, chosen so that the top's strip comes to about 6:1 (run 004)
-TILE_HEIGHT := 82
 TILE_THREADS := 4
 
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
@@ -87,13 +87,13 @@ floorplan-tile: $(TILE_FLOORPLAN)
 
 $(TILE_BUILD)/floorplan.sha: $(TILE_NETLIST) FORCE
 	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) $(TILE_FLOW_SCRIPTS) \
-		scripts/floorplan_size.py scripts/layout_files.py tools/tools.mk,$(TILE_UTILIZATION) $(TILE_HEIGHT) $(TILE_PNR_DONT_USE))
+		scripts/floorplan_size.py scripts/layout_files.py tools/tools.mk,$(TILE_DIE) $(TILE_PNR_DONT_USE))
 
 $(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan.sha
 	rm -rf $(TILE_ORFS_HOME) $(@D) && mkdir -p $(TILE_RESULTS) $(@D)
 	$(PYTHON) scripts/floorplan_size.py --netlist $(TILE_NETLIST) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --utilization $(TILE_UTILIZATION) \
-		--height $(TILE_HEIGHT) --output $(TILE_ORFS_HOME)/floorplan_size.mk
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --die $(TILE_DIE) \
+		--output $(TILE_ORFS_HOME)/floorplan_size.mk
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_ORFS) do-1_synth do-floorplan > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
@@ -358,20 +358,26 @@ check-place-bad-input: $(TILE_PLACED)
 # CI's check of the placed tile against the floorplan and scan targets.
 TILE_CHECK := $(PYTHON) scripts/check_floorplan.py --config $(TILE_CONFIG) \
 	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --utilization $(TILE_UTILIZATION) --height $(TILE_HEIGHT)
+	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --utilization $(TILE_UTILIZATION) --die $(TILE_DIE)
 
 check-floorplan-tile: $(TILE_PLACED)
 	$(TILE_CHECK) --def $(TILE_PLACED_DEF) --synth-area $(TILE_BUILD)/floorplan/size.mk \
 		$(if $(TOP_DEF),--top-def $(TOP_DEF) --lef $(TILE_BUILD)/abstract/$(TILE).lef)
 
-# The check must refuse a tile whose in_data[70] sits on the west edge, and for that reason.
-check-floorplan-bad-input:
+# The check must refuse a tile whose in_data[70] sits on the west edge, and one on a wider die, each for its reason.
+check-floorplan-bad-input: $(TILE_PLACED)
 	@mkdir -p $(TILE_BUILD)
 	@if $(TILE_CHECK) --def tests/cases/tile_pin_on_wrong_edge.def > $(TILE_BUILD)/bad_input.log 2>&1; then \
 		cat $(TILE_BUILD)/bad_input.log; echo "the check passed a tile with a pin on the wrong edge"; exit 1; fi
 	@grep -F "FAIL pins/side: in_data[70] on the west edge" $(TILE_BUILD)/bad_input.log \
 		|| { cat $(TILE_BUILD)/bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
+	@sed 's/^DIEAREA ( 0 0 ) ( 45846 81810 ) ;/DIEAREA ( 0 0 ) ( 46440 81810 ) ;/' $(TILE_PLACED_DEF) > $(TILE_BUILD)/bad_die.def
+	@if $(TILE_CHECK) --def $(TILE_BUILD)/bad_die.def > $(TILE_BUILD)/bad_die.log 2>&1; then \
+		cat $(TILE_BUILD)/bad_die.log; echo "the check passed a tile on a wider die"; exit 1; fi
+	@grep -F "FAIL floorplan/die: die 46.440 x 81.810 um" $(TILE_BUILD)/bad_die.log \
+		|| { cat $(TILE_BUILD)/bad_die.log; echo "the check failed for another reason"; exit 1; }
+	@echo "wider die refused as expected"
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -69,9 +69,10 @@ def check_settings(report, config):
     return chains, length
 
 
-def check_size(report, design, macros, utilization, synth_area, height):
+def check_size(report, design, macros, utilization, synth_area, die):
     x0, y0, x1, y1 = design["die"]
-    report.item("floorplan/height", abs(y1 - y0 - height) <= 2.0, "die %.3f x %.3f um, %.1f um planned" % (x1 - x0, y1 - y0, height))
+    report.item("floorplan/die", abs(x1 - x0 - die[0]) < 0.0005 and abs(y1 - y0 - die[1]) < 0.0005,
+                "die %.3f x %.3f um, fixed at %.3f x %.3f um" % (x1 - x0, y1 - y0, die[0], die[1]))
     rows = design["rows"]
     if not rows:
         report.item("floorplan/rows", False, "no rows")
@@ -96,8 +97,9 @@ def check_size(report, design, macros, utilization, synth_area, height):
                 "%.1f%% of the %.1f um2 core with taps, at most 75%%" % (100 * placed, core_area))
     if synth_area:
         sized = float(read_make_variables(synth_area)["TILE_CORE_UTILIZATION"])
-        report.item("floorplan/utilization", abs(sized - utilization) <= 0.01,
-                    "synthesized and scan area fill %.1f%% of the core, target %.0f%%" % (100 * sized, 100 * utilization))
+        report.item("floorplan/utilization", abs(sized - utilization) <= 0.03,
+                    "synthesized and scan area fill %.1f%% of the fixed core, %.0f%% at the RTL freeze"
+                    % (100 * sized, 100 * utilization))
 
 
 def check_pins(report, design, top_layer):
@@ -281,8 +283,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the placed tile")
     parser.add_argument("--config", required=True, help="the tile's flow settings")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="target of the sized core")
-    parser.add_argument("--height", type=float, required=True, help="planned die height in um")
+    parser.add_argument("--utilization", type=float, required=True, help="utilization of the core at the RTL freeze")
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="fixed die, um")
     parser.add_argument("--synth-area", help="the sizing record of the floorplan")
     parser.add_argument("--top-def", help="a placed top level")
     args = parser.parse_args()
@@ -293,7 +295,7 @@ def main():
     design = read_def(args.def_file)
     chains, length = check_settings(report, config)
     top_layer = layer_number(config.get("MAX_ROUTING_LAYER")) or 0
-    check_size(report, design, macros, args.utilization, args.synth_area, args.height)
+    check_size(report, design, macros, args.utilization, args.synth_area, args.die)
     check_pins(report, design, top_layer)
     check_scan(report, design, macros, chains, length)
     if args.top_def:

@@ -17,11 +17,10 @@ def scan_twin(master):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sizes the core for a utilization of the synthesized area with scan flops.")
+    parser = argparse.ArgumentParser(description="Writes the fixed outline and measures the synthesized area with scan flops in its core.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--height", type=float, required=True, help="die height to come near, um")
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="fixed die, um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -32,12 +31,13 @@ def main():
     scan_area = sum((sizes[scan_twin(master)][0] - sizes[master][0]) * sizes[master][1] for master in flops)
 
     # The margins keep rows on the M2 track pattern, which repeats every row from the die's origin.
-    rows = math.floor((args.height - 2 * MARGIN) / ROW_HEIGHT + 1e-6)
-    core_height = rows * ROW_HEIGHT
-    sites = math.ceil((area + scan_area) / args.utilization / core_height / SITE_WIDTH)
-    core_width = sites * SITE_WIDTH
-    die_width = core_width + 2 * MARGIN
-    die_height = core_height + 2 * MARGIN
+    die_width, die_height = args.die
+    core_width = die_width - 2 * MARGIN
+    core_height = die_height - 2 * MARGIN
+    sites = core_width / SITE_WIDTH
+    rows = core_height / ROW_HEIGHT
+    if abs(sites - round(sites)) > 1e-3 or abs(rows - round(rows)) > 1e-3:
+        raise SystemExit("the core of a %.3f x %.3f um die is not a whole number of sites and rows" % (die_width, die_height))
 
     with open(args.output, "w") as out:
         out.write("export DIE_AREA = 0 0 %.3f %.3f\n" % (die_width, die_height))

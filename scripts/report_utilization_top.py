@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--def", dest="top_def", required=True, help="the top's DEF, from the floorplan on")
     parser.add_argument("--tile-def", required=True, help="the placed tile's DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell, tile and SRAM LEFs")
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="the fixed die, um")
     parser.add_argument("--utilization", type=float, required=True, help="the plan's top utilization")
     parser.add_argument("--tile-utilization", type=float, required=True, help="the plan's tile utilization")
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the plan")
@@ -76,6 +77,12 @@ def main():
     top = read_def(args.top_def)
     tile = read_def(args.tile_def)
     failures = []
+
+    # OUTLINE
+    x0, y0, x1, y1 = top["die"]
+    print("die %.3f x %.3f um, fixed at %.3f x %.3f um\n" % (x1 - x0, y1 - y0, args.die[0], args.die[1]))
+    if abs(x1 - x0 - args.die[0]) >= 0.0005 or abs(y1 - y0 - args.die[1]) >= 0.0005:
+        failures.append("the die is %.3f x %.3f um, not the fixed %.3f x %.3f um" % (x1 - x0, y1 - y0, args.die[0], args.die[1]))
 
     # UTILIZATION
     core = core_box(top)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sizes the top's die from the synthesized areas of both levels and the SRAMs."""
+"""Writes the top's fixed outline and its row split, and measures the utilization that it gives."""
 import argparse
 import math
 import os
@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
     parser.add_argument("--tile", default="pdm_tile")
     parser.add_argument("--sram", default="fakeregfile_128x64")
-    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="fixed die, um")
     parser.add_argument("--config", required=True, help="the flow's settings, for the margins and channels")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -82,9 +82,15 @@ def main():
     pair_width = 2 * sram_width + settings["TOP_SRAM_CHANNEL"]
     centre_least = 2 * pair_width + 2 * settings["TOP_LAUNCH_GAP"]
     least_width = settings["TOP_WEST_WIDTH"] + tiles * tile_width + (tiles - 2) * settings["TOP_CHANNEL"] + centre_least
-    target_width = total / args.utilization / core_height
-    sites = math.ceil(max(target_width, least_width) / SITE_WIDTH - 1e-6)
-    core_width = sites * SITE_WIDTH
+    die_width, die_height = args.die
+    core_width = die_width - 2 * MARGIN
+    if abs(die_height - 2 * MARGIN - core_height) > 1e-3:
+        sys.exit("a %.3f um die does not hold the %.3f um of rows that the margins and the tiles need"
+                 % (die_height, core_height))
+    if abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-3:
+        sys.exit("the core of a %.3f um die is not a whole number of sites" % die_width)
+    if core_width < least_width:
+        sys.exit("a %.3f um core is narrower than the %.3f um that the tiles and SRAMs need" % (core_width, least_width))
     centre = core_width - settings["TOP_WEST_WIDTH"] - tiles * tile_width - (tiles - 2) * settings["TOP_CHANNEL"]
 
     with open(args.output, "w") as out:
@@ -99,8 +105,7 @@ def main():
         out.write("TOP_TILE_CELL_AREA = %.1f\n" % tile_area)
         out.write("TOP_SRAM_AREA = %.1f\n" % (srams * sram_width * sram_height))
         out.write("TOP_CENTRE_WIDTH = %.3f\n" % centre)
-        out.write("TOP_PLANNED_UTILIZATION = %.4f\n" % (total / (core_width * core_height)))
-        out.write("TOP_WIDTH_FROM = %s\n" % ("utilization" if target_width >= least_width else "centre"))
+        out.write("TOP_UTILIZATION = %.4f\n" % (total / (core_width * core_height)))
 
 
 if __name__ == "__main__":

@@ -8,6 +8,8 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_SDC := constraints/pdm_top_func.sdc
 TOP_SHIFT_SDC := constraints/pdm_top_shift.sdc
 TOP_RTL := rtl/pdm_pkg.sv $(filter-out rtl/pdm_pkg.sv $(wildcard rtl/pdm_tile*.sv),$(sort $(wildcard rtl/*.sv)))
+# The outline is fixed from the RTL freeze on. The utilization that it gives is measured, 52% at the freeze.
+TOP_DIE := 571.968 96.660
 TOP_UTILIZATION := 0.52
 TOP_THREADS := 4
 
@@ -66,12 +68,12 @@ floorplan-top: $(TOP_FLOORPLAN)
 
 $(TOP_BUILD)/floorplan.sha: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/outline.py $(TILE_FLOW)/scan_swap.tcl \
-		$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) scripts/layout_files.py tools/tools.mk,$(TOP_UTILIZATION) $(TOP_PNR_DONT_USE))
+		$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_NETLIST) scripts/layout_files.py tools/tools.mk,$(TOP_DIE) $(TOP_PNR_DONT_USE))
 
 $(TOP_FLOORPLAN): $(TOP_BUILD)/floorplan.sha
 	rm -rf $(TOP_ORFS_HOME) $(@D) && mkdir -p $(TOP_RESULTS) $(@D)
 	$(PYTHON) $(TOP_FLOW)/outline.py --netlist $(TOP_NETLIST) --tile-netlist $(TOP_TILE_NETLIST) \
-		$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) --utilization $(TOP_UTILIZATION) \
+		$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) --die $(TOP_DIE) \
 		--config $(TOP_CONFIG) --output $(TOP_ORFS_HOME)/outline.mk
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -300,18 +302,22 @@ top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$
 TOP_CHECK_DEF ?= $(TOP_FLOORPLAN_DEF)
 TOP_CHECK := $(PYTHON) scripts/report_utilization_top.py --tile-def $(TOP_TILE_DEF) \
 	$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) \
-	--utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION)
+	--die $(TOP_DIE) --utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION)
 
 check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_TILE_DEF)
 	$(TOP_CHECK) --def $(TOP_CHECK_DEF)
 
-# The check must refuse a floorplan in which T5 is not mirrored.
+# The check must refuse a floorplan in which T5 is not mirrored, and a die taller than the fixed one.
 check-floorplan-top-bad-input: $(TOP_FLOORPLAN_DEF) $(TOP_TILE_DEF)
 	mkdir -p $(TOP_BUILD)/bad_input
 	sed 's/^\( *- u_tile5 pdm_tile + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $(TOP_FLOORPLAN_DEF) > $(TOP_BUILD)/bad_input/$(TOP).def
 	@if $(TOP_CHECK) --def $(TOP_BUILD)/bad_input/$(TOP).def > $(TOP_BUILD)/bad_input/check.log 2>&1; then \
 		cat $(TOP_BUILD)/bad_input/check.log; echo "the check passed a floorplan with T5 in R0"; exit 1; \
 	else grep "FAIL T5" $(TOP_BUILD)/bad_input/check.log && echo "refused as expected"; fi
+	sed 's/^DIEAREA ( 0 0 ) ( 571968 96660 ) ;/DIEAREA ( 0 0 ) ( 571968 97200 ) ;/' $(TOP_FLOORPLAN_DEF) > $(TOP_BUILD)/bad_input/die.def
+	@if $(TOP_CHECK) --def $(TOP_BUILD)/bad_input/die.def > $(TOP_BUILD)/bad_input/die.log 2>&1; then \
+		cat $(TOP_BUILD)/bad_input/die.log; echo "the check passed a taller die"; exit 1; \
+	else grep "FAIL the die is 571.968 x 97.200 um" $(TOP_BUILD)/bad_input/die.log && echo "refused as expected"; fi
 
 clean-top:
 	rm -rf $(TOP_BUILD)
@@ -324,3 +330,14 @@ picture-top: $(TOP_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(TOP_FINAL_DEF) TOP_IMAGE=doc/images/pdm_top.png \
 		TOP_RESOLUTION=0.5 openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
+
+# DROP MAP
+# Pictures of the static drop of both rails from the last sign-off run, 0 to 3% from blue to red:
+# $(call drop_maps,STEM). A run record keeps its own copies under runs/images.
+drop_maps = for net in VDD VSS; do $(PYTHON) scripts/drop_map.py --voltage build/signoff/$(TOP)/ir/$$net.voltage.csv \
+	$$(test $$net = VSS && echo --ground) --die $(TOP_DIE) --output $(1)_$$net.png || exit 1; done
+
+.PHONY: drop-map-top
+drop-map-top:
+	mkdir -p $(TOP_BUILD)/ir
+	$(call drop_maps,$(TOP_BUILD)/ir/drop)
