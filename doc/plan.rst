@@ -364,7 +364,7 @@ synchronizer and reaches each tile through one more register, so ``out_valid`` f
 after ``rst_n``. ``hresetn`` is deasserted by
 the AHB-Lite system in step with ``hclk``, so the fabric domain uses it directly and accepts
 a transfer in the first cycle after it ends. Each reset port also passes a two-flop
-synchronizer of its own into the other domain. The synchronizer flops themselves are never
+synchronizer of its own into the other domain. The flops of these reset synchronizers are never
 reset. Until the first transfer is applied, the compute domain works with the registers' reset
 values. In ``test_mode`` every internal reset is held inactive, so shifting
 never resets a domain. Only control state is reset, not data registers.
@@ -399,35 +399,118 @@ transfer, and ``hreadyout`` is high.
 Sizes and floorplan
 -------------------
 
-The first synthesis set the sizes, at ``COEF_WIDTH`` 11. No accepted width brings a tile near
-the 26,000 cells first planned, and the plan is corrected to the measured figures.
+The first estimate was 26,000 cells for each tile and 19,000 for the top's own logic. At RTL
+freeze the plan was corrected to the sizes measured at the first synthesis with ``COEF_WIDTH``
+at 11. The top's own logic is far larger than first estimated because the Jones tracker
+computes its products in parallel pipeline stages. The inverse, the LMS step and the
+normalization take about 30,600 cells of 16-bit multipliers. No accepted width brings a tile
+near its first estimate.
 
-==========================  ===============  ==========================================
-level                       cells            note
-==========================  ===============  ==========================================
-tile, synthesized           13,716           1,583 registers, every register kept
-tile, routed                15,305           with scan flops, tree, port and hold buffers
-top's own logic             70,300           6,439 registers and the eight SRAMs
-whole macro, synthesized    about 180,000    eight tiles and the top
-==========================  ===============  ==========================================
+The size check counts the cells of a level's own logic, buffers and ties aside, and allows 1.5
+times the setting in the level's limits. Each setting puts that ceiling at about twice the
+corrected plan.
 
-Most of the top's logic is in the tracker, whose inverse, LMS step and normalization take
-about 30,600 cells of 16-bit multipliers. This is over the size check's ceiling for the top,
-and sharing those multipliers over the four cycles of an update is the planned correction.
+===============  ==============  ======  =======  =======
+level            first estimate  plan    setting  ceiling
+===============  ==============  ======  =======  =======
+tile             26,000          14,000  18,700   28,050
+top's own logic  19,000          70,000  93,300   139,950
+===============  ==============  ======  =======  =======
 
-The tile is sized to 58% of its core with the scan flops counted. At 82 um of height, which
-puts the strip at about 6:1, the core is 43.1 x 79.1 um and the die 45.8 x 81.8 um. Inputs
-are on the inner edge, the pass-through outputs on the outer edge at the height of the inputs
-they continue, results on the north edge and clock and control at the middle of the south
-edge.
+The layouts of this pass measure:
 
-The top's outline counts every standard cell of the macro, the tiles' included, and the
-SRAMs, over the core, and is sized to 52%. That gives a die of 572.0 x 96.7 um, 5.9:1. From
-west to east it holds a west region of 10 um, T0 to T3 in R0, the centre block with the SRAMs
-in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY. The channels between
-tiles are 1.5 um. A south margin of 10 um carries the clock trunk, resets and test routes,
-and a north strip of 2.2 um holds the output port buffers. Counting each tile as a solid
-macro, as sign-off does, the same outline reads 78.6%.
+========================  =============  ============================================  ========
+level                     cells          note                                          run
+========================  =============  ============================================  ========
+tile, synthesized         13,716         1,583 registers, every register kept          005
+tile, routed              15,305         with scan flops, tree, port and hold buffers  005
+top's own logic           70,330         6,439 registers and the eight SRAMs           008
+top's own logic           69,463         as the size check counts them                 009
+whole macro, synthesized  about 180,000  eight tiles and the top                       005, 008
+========================  =============  ============================================  ========
+
+The outline is fixed at RTL freeze and does not grow. The floorplan scripts take the die below
+as a fixed figure, with the core inside a margin of five rows (1.35 um), and the limits of each
+level hold its die area as a goal.
+
+=====  ================  ==================================  ==============  =============
+level  die (um)          core (um)                           die area (um2)  goal (um2)
+=====  ================  ==================================  ==============  =============
+tile   45.846 x 81.810   1.350 to 44.496 x 1.350 to 80.460   3,750.7         at most 3,755
+top    571.968 x 96.660  1.350 to 570.618 x 1.350 to 95.310  55,286.4        at most 55,300
+=====  ================  ==================================  ==============  =============
+
+The tile's height puts the top's strip at 5.9:1. Inputs are on the tile's inner edge, the
+pass-through outputs on the outer edge at the height of the inputs they continue, results on
+the north edge and clock and control at the middle of the south edge.
+
+From west to east the top holds a west region of 10 um, T0 to T3 in R0, the centre block with
+the SRAMs in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY. The channels
+between tiles are 1.5 um. A south margin of 10 um carries the clock trunk, resets and test
+routes, and a north strip of 2.2 um holds the output port buffers.
+
+Utilization is a measured result of the fixed outline. For the tile we count its synthesized
+cells with their scan flops over its core. For the top we count every standard cell of the
+macro, the tiles' included, and the SRAMs over the top's core. At RTL freeze the synthesized
+netlists filled 58% of the tile's core and 52% of the top's, and the floorplan checks hold
+each level's floorplan within 3 points of these figures.
+
+===================================================  ===========  ===
+count                                                utilization  run
+===================================================  ===========  ===
+tile, synthesized cells with scan flops              58.0%        005
+tile, routed                                         63.0%        005
+top, synthesized cells of both levels and the SRAMs  52.0%        008
+top, floorplan                                       52.7%        008
+top, final layout                                    56.4%        008
+top, floorplan, each tile as a solid macro           78.6%        008
+===================================================  ===========  ===
+
+The last line counts the tiles as sign-off does.
+
+Power grid
+----------
+
+The static drop is limited to 3% of the 0.7 V supply on each rail, shared as 2% for the top and
+1% inside the tile, with 2 mW for each SRAM. Both levels put their rails on M1 and M2 and their
+straps on M5 and M6 over the rows. The tile's M6 straps are its supply pins. At the top, M7
+straps of 0.544 um at a pitch of 10.8 um cross the whole die and reach the tiles' M6 straps and
+the top's own M6 straps. M5 straps over each SRAM join its M4 supply stripes to M6. M8 and M9
+carry no signals and form the mesh.
+
+The chip's grid feeds the macro through its M9 straps, which are the supply pins ``VDD`` and
+``VSS``. We assume bumps of 16 um at a pitch of 21.6 um along x for each rail, in two rows
+across the strip, the south row over y = 16.4 to 32.0 um and the north row over y = 64.7 to
+80.3 um. VDD and VSS alternate between the rows, so that a rail's bumps stand 21.6 um apart
+along x and alternate in y. Each bump lands on one M9 strap of its rail, the VDD bumps at
+x = 8.55 + 21.6k um and the VSS bumps at x = 5.35 + 21.6k um, and the chip's via array feeds
+the strap at three points 7 um apart along it. Sign-off and the integration notes use the same
+points, and the integration notes ask the chip team to confirm them against its bump map.
+
+The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
+is as follows.
+
+======================================  =======  ===========  ==========
+region                                  power    current      area
+======================================  =======  ===========  ==========
+eight tiles                             75.1 mW  107.2 mA     29,970 um2
+centre block over the south margin      24.5 mW  35.0 mA      15,000 um2
+eight SRAMs                             16.3 mW  23.2 mA      2,250 um2
+south margin                            10.1 mW  14.4 mA      5,690 um2
+west region and north strip             2.0 mW   2.8 mA
+======================================  =======  ===========  ==========
+
+With 183 mA on each rail and 27 bumps, a bump carries about 6.8 mA, and the centre block and its
+SRAMs draw about 2.7 W/mm2, the most of any region. The first mesh had straps of 1.6 um at
+a pitch of 21.6 um, 7.4% of each layer for each rail, and the drop reached 2.69% on VDD and
+2.77% on VSS in the south margin under the SRAMs (run 009). With M8, M9 and their vias made ideal,
+the same layout dropped 0.91%, so the mesh above M7 held two thirds of the drop. The mesh now
+has straps of 2 um, the widest the rules allow, at the wide-metal spacing of 1 um and a pitch of
+7.2 um. That is 28% of each layer for each rail, 3.75 times the conductance, and the pitch
+divides the bumps' pitch so that every feed point lies on a strap of its own net. Each crossing
+of M8 and M9 has its own via array, and so does each crossing of M7 and M8, so the current
+enters the south margin under the SRAMs through M7 every 10.8 um. M7 and the layers below it
+carry signals and keep their straps. Run 010 gives the drop of the layout with this mesh.
 
 Modes and test
 --------------
@@ -450,3 +533,6 @@ RTL freeze
 
 The RTL is frozen from commit e0f4c22. The first full pass of both levels to GDS and sign-off called
 for no change to it. A later change needs a reason from a report, a review or a failing test.
+The only change since the freeze moves the Booth recoding and product functions of the carrier
+unit, the delay loop and the Jones tracker into one shared definition, and the equivalence
+check shows the design after it equal to the design before.

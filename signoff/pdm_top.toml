@@ -95,10 +95,9 @@ names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "h
 reason = "SEQ and NONSEQ transfers are taken alike, and no register has a field above bit 15"
 
 # POWER AND DROP
-# The documents give no bump map, so the feed points stand for an assumed array of 16 um bumps, one on
-# each pair of M9 straps, with VDD and VSS alternating along two rows at a quarter and three quarters
-# of the height. Every strap of each rail then has one bump, and each bump is three points over 14 um
-# of its strap, since M9 is thin enough for the bump's width to count.
+# The supply model of the specification (Power grid): bumps of 16 um at 21.6 um along x for each
+# rail, in a south row over y 16.4 to 32.0 um and a north row over y 64.7 to 80.3 um, VDD and VSS
+# alternating between the rows. Each bump feeds one M9 strap of its rail at three points 7 um apart.
 [power]
 mode = "func"
 workload = "test=workload"

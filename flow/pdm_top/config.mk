@@ -66,7 +66,12 @@ export TOP_M5_SPACING = 0.072
 export TOP_M5_PITCH = 5.4
 export TOP_M5_OFFSET = 2.7
 export TOP_M7_PITCH = 10.8
-export TOP_MESH_PITCH = 21.6
+# The mesh straps are as wide as the deck allows (2 um) at the wide-metal spacing of 1 um, 56% of each
+# layer. The pitch of 7.2 um divides the 21.6 um pitch of the chip's bumps, so every feed point of the
+# supply model lands on a strap of its own net.
+export TOP_MESH_WIDTH = 2.0
+export TOP_MESH_SPACING = 1.0
+export TOP_MESH_PITCH = 7.2
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS

@@ -13,8 +13,10 @@ add_pdn_stripe -grid top -layer M5 -width $::env(TOP_M5_WIDTH) -spacing $::env(T
   -pitch $::env(TOP_M5_PITCH) -offset $::env(TOP_M5_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(TOP_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing $::env(TOP_MESH_SPACING) \
+  -pitch $::env(TOP_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_MESH_WIDTH) -spacing $::env(TOP_MESH_SPACING) \
+  -pitch $::env(TOP_MESH_PITCH) -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
