@@ -492,6 +492,7 @@ scan-shift-bad-input: $(SCAN_NETLIST) $(CELL_MODELS_STAMP)
 include scripts/scan_top.mk
 include scripts/flat_timing.mk
 include scripts/views.mk
+include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
 
 # ==============================================================================

@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 930 "SRAM clock pins off the tree: [llength $::top_sram_clocks]."
+
+# CLOCK STRUCTURE
+if {$::env(TOP_CLOCK_STRUCTURE) eq "trunk"} { source $::env(TOP_CLOCK_TRUNK_TCL) }

@@ -5,6 +5,9 @@
 # first layout.
 set block [ord::get_db_block]
 
+# CLOCK BALANCE
+if {$::env(TOP_CLOCK_STRUCTURE) eq "trunk"} { source $::env(TOP_CLOCK_BALANCE_TCL) }
+
 proc top_clock_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]]} { return [$net getName] }

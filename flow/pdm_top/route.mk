@@ -26,6 +26,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_FLOW_SDC = $(TOP_PROJECT)/constraints/pdm_top_func.sdc
 
+# CLOCK STRUCTURE
+# builder is the tree builder's tree from the port, with the skew bound above. trunk is an unloaded trunk
+# from the west pin along the south margin to a root at the centre, a tree of equal branches from there to
+# the tile pins, and the tree builder below a tap for the centre's registers and below each clock gate.
+# After the builder, delay buffers bring the tiles, the centre and each gate's registers to the latest of
+# them at the slow corner, the tiles counted with their own insertion delay. Trunk buffers stand at most
+# TOP_CLOCK_SEGMENT um apart. The builder stays the default, because on run 008's placement the trunk ended
+# global routing with 0.8 ps less setup slack at SS, 95 ps more insertion delay and 12% more clock power.
+TOP_CLOCK_STRUCTURE ?= builder
+export TOP_CLOCK_STRUCTURE
+export TOP_CLOCK_TRUNK_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export TOP_CLOCK_BALANCE_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
+export TOP_CLOCK_TRUNK_BUF = BUFx12_ASAP7_75t_R
+export TOP_CLOCK_SEGMENT = 100
+export TOP_CLOCK_DELAY_BUF = BUFx4_ASAP7_75t_R
+export TOP_CLOCK_DELAY_STEP = 30
+
 # GLOBAL ROUTE
 # Repair keeps to the limits on nets into and over the macros.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_PROJECT)/tools/top_aim.tcl

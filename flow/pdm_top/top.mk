@@ -45,7 +45,8 @@ TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) $(PNR_ORFS_VARS)
 
 # Scripts of the stages through placement. Those of the later stages leave the placed top as it is.
-TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl eco.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl eco.tcl clock_trunk.tcl \
+	clock_balance.tcl)
 TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard $(TOP_FLOW)/*.tcl))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
@@ -128,6 +129,8 @@ $(TOP_PLACED_NETLIST): $(TOP_PLACED) $(TILE_FLOW)/write_netlist.tcl
 # Both corners are loaded from here on, from route.mk, with the tile's fast view beside its slow one.
 TOP_ROUTE_CONFIG := $(TOP_FLOW)/route.mk
 TOP_ROUTE_THREADS := 5
+# The tree builder's tree, or the planned trunk (route.mk)
+TOP_CLOCK_STRUCTURE ?= builder
 TOP_TILE_FAST_LIB ?= $(TILE_BUILD)/abstract/$(TILE)_fast.lib
 TOP_TILE_GDS ?= $(TILE_BUILD)/final/$(TILE).gds
 TOP_ROUTE_ORFS := $(TOP_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_ROUTE_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
@@ -171,7 +174,8 @@ cts-top: $(TOP_CTS)
 
 $(TOP_BUILD)/cts.sha: $(TOP_PLACED) FORCE
 	$(call stamp,$(TOP_PLACED) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl \
-		$(TOP_FLOW)/report_corner.tcl flow/common/vt_recover.tcl,$(TOP_PNR_DONT_USE) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SLVT_LIMIT))
+		$(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/report_corner.tcl flow/common/vt_recover.tcl,\
+		$(TOP_PNR_DONT_USE) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SLVT_LIMIT) $(TOP_CLOCK_STRUCTURE))
 
 $(TOP_CTS): $(TOP_BUILD)/cts.sha
 	rm -rf $(@D) && mkdir -p $(@D)
