@@ -36,6 +36,19 @@ VIEWS_TILE_SOURCES := $(TILE_FINAL_DEF) $(VIEWS_TILE_FINAL)$(TILE).v $(VIEWS_TIL
 VIEWS_TOP_SOURCES := $(TOP_FINAL) $(TOP_FINAL_DEF) $(VIEWS_TOP_FINAL)$(TOP).gds $(VIEWS_TOP_FINAL)$(TOP).v \
 	$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB)
 
+# Parasitics of the top's views: sign-off's SPEF of each corner (signoff), or the router's own extraction of
+# the final layout (flow). Sign-off's is the default because the integration is timed against it.
+VIEWS_PARASITICS ?= signoff
+VIEWS_SIGNOFF_SPEF_DIR := build/signoff/$(TOP)/parasitics
+VIEWS_SIGNOFF_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_SPEF_DIR)/$(corner).spef)
+VIEWS_UNANNOTATED_LIMIT := 10
+ifeq ($(filter signoff flow,$(VIEWS_PARASITICS)),)
+$(error VIEWS_PARASITICS is '$(VIEWS_PARASITICS)', signoff or flow expected)
+endif
+ifeq ($(VIEWS_PARASITICS),signoff)
+VIEWS_TOP_SOURCES += $(VIEWS_SIGNOFF_SPEFS)
+endif
+
 .PHONY: views views-top views-tile check-views check-views-bad-input vt-report
 
 views: views-top views-tile $(VIEWS_BUILD)/README.txt
@@ -51,9 +64,19 @@ $(VIEWS_BUILD)/tile.sha: FORCE
 	$(call views_require,$(VIEWS_TILE_SOURCES),final-tile ci-tile-views)
 	$(call stamp,$(VIEWS_TILE_SOURCES),$(VIEWS_CORNERS))
 
+# Sign-off's SPEF is never replaced by the extraction when it is missing or older than the final layout.
 $(VIEWS_BUILD)/top.sha: FORCE
+	$(call views_require,$(TOP_FINAL_DEF),final-top)
+ifeq ($(VIEWS_PARASITICS),signoff)
+	@for file in $(VIEWS_SIGNOFF_SPEFS); do \
+		test -s $$file || { echo "views: sign-off's SPEF $$file is missing; run the top's sign-off into build/signoff/$(TOP) first," \
+			"or write the views on the router's extraction with VIEWS_PARASITICS=flow"; exit 1; }; \
+		test $$file -nt $(TOP_FINAL_DEF) || { echo "views: sign-off's SPEF $$file is older than $(TOP_FINAL_DEF)," \
+			"so it was extracted from an earlier layout; run the top's sign-off again"; exit 1; }; done
+endif
 	$(call views_require,$(VIEWS_TOP_SOURCES),final-top)
-	$(call stamp,$(VIEWS_TOP_SOURCES) scripts/write_views.tcl scripts/write_views.py tools/tools.mk,$(VIEWS_CORNERS) $(VIEWS_SRAM))
+	$(call stamp,$(VIEWS_TOP_SOURCES) scripts/write_views.tcl scripts/write_views.py tools/tools.mk,\
+		$(VIEWS_CORNERS) $(VIEWS_SRAM) $(VIEWS_PARASITICS) $(VIEWS_UNANNOTATED_LIMIT))
 
 # PDM_TILE
 # Copies of the tile's abstract, netlist and constraints, under the corner names of the hand-off
@@ -89,23 +112,34 @@ $(VIEWS_TOP)/$(TOP)_%.sdc: $(VIEWS_BUILD)/top.sha
 
 # PDM_TOP TIMING
 # The functional SDC without its driving cells, which would count into every arc. One session for each
-# corner, since with several corners loaded a model takes the slow clock-to-output. Each session extracts
-# its own SPEF. The SRAMs have a typical view only, so every figure through them is an estimate, as the
-# line added to each library says.
+# corner, since with several corners loaded a model takes the slow clock-to-output. Each session reads the
+# SPEF of its corner, a copy of sign-off's, or extracts its own with VIEWS_PARASITICS=flow. The SRAMs have a
+# typical view only, so every figure through them is an estimate, as the line added to each library says.
 VIEWS_TOP_SDC := $(VIEWS_TOP)/$(TOP)_views.sdc
 VIEWS_ESTIMATE := /* Estimate: paths through the SRAMs ($(VIEWS_SRAM)) rest on their typical view at every corner. */
 
 $(VIEWS_TOP_SDC): $(VIEWS_BUILD)/top.sha
 	mkdir -p $(@D) && grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
-$(VIEWS_TOP)/$(TOP)_%.lib $(VIEWS_TOP)/$(TOP)_%.spef: $(VIEWS_BUILD)/top.sha $(VIEWS_TILE)/$(TILE)_%.lib $(VIEWS_TOP_SDC)
-	VIEWS_LIBERTY='$(views_cells_$*) $(TOP_SRAM_LIB) $(VIEWS_TILE)/$(TILE)_$*.lib' VIEWS_ODB=$(TOP_FINAL) \
-		VIEWS_SDC=$(VIEWS_TOP_SDC) VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RCX=$(TOP_RCX) \
-		VIEWS_SPEF=$(VIEWS_TOP)/$(TOP)_$*.spef VIEWS_LEF=$(if $(filter SS,$*),$(VIEWS_TOP)/$(TOP).abstract.lef) \
+views_write = VIEWS_LIBERTY='$(views_cells_$*) $(TOP_SRAM_LIB) $(VIEWS_TILE)/$(TILE)_$*.lib' VIEWS_ODB=$(TOP_FINAL) \
+		VIEWS_SDC=$(VIEWS_TOP_SDC) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl \
+		VIEWS_RCX=$(TOP_RCX) VIEWS_SPEF=$(VIEWS_TOP)/$(TOP)_$*.spef VIEWS_UNANNOTATED_LIMIT=$(VIEWS_UNANNOTATED_LIMIT) \
+		VIEWS_ANNOTATION=$(VIEWS_TOP)/$*_unannotated.txt VIEWS_LEF=$(if $(filter SS,$*),$(VIEWS_TOP)/$(TOP).abstract.lef) \
 		VIEWS_LIB=$(VIEWS_TOP)/$(TOP)_$*.lib.new VIEWS_LIBRARY=$(TOP)_$* \
-		$(VIEWS_PNR) scripts/write_views.tcl > $(VIEWS_TOP)/$*.log 2>&1 || { tail -20 $(VIEWS_TOP)/$*.log; exit 1; }
+		$(VIEWS_PNR) scripts/write_views.tcl > $(VIEWS_TOP)/$*.log 2>&1 || { tail -20 $(VIEWS_TOP)/$*.log; exit 1; }; \
 	{ head -1 $(VIEWS_TOP)/$(TOP)_$*.lib.new && echo '$(VIEWS_ESTIMATE)' && tail -n +2 $(VIEWS_TOP)/$(TOP)_$*.lib.new; } \
 		> $(VIEWS_TOP)/$(TOP)_$*.lib && rm $(VIEWS_TOP)/$(TOP)_$*.lib.new
+
+ifeq ($(VIEWS_PARASITICS),signoff)
+$(VIEWS_TOP)/$(TOP)_%.spef: $(VIEWS_BUILD)/top.sha
+	mkdir -p $(@D) && cp $(VIEWS_SIGNOFF_SPEF_DIR)/$*.spef $@
+
+$(VIEWS_TOP)/$(TOP)_%.lib: $(VIEWS_TOP)/$(TOP)_%.spef $(VIEWS_BUILD)/top.sha $(VIEWS_TILE)/$(TILE)_%.lib $(VIEWS_TOP_SDC)
+	$(views_write)
+else
+$(VIEWS_TOP)/$(TOP)_%.lib $(VIEWS_TOP)/$(TOP)_%.spef: $(VIEWS_BUILD)/top.sha $(VIEWS_TILE)/$(TILE)_%.lib $(VIEWS_TOP_SDC)
+	$(views_write)
+endif
 
 # The abstract blocks M1 to M9 over the die. M9 holds only the supply pins, and its blockage is taken
 # off so that the parent's grid can land on them.
@@ -113,6 +147,14 @@ $(VIEWS_TOP)/$(TOP).lef: $(VIEWS_TOP)/$(TOP)_SS.lib
 	$(PYTHON) scripts/write_views.py free-layer --input $(VIEWS_TOP)/$(TOP).abstract.lef --layer M9 --output $@
 
 # README
+views_parasitics_signoff := Parasitics: $(TOP)_SS.spef, _TT.spef and _FF.spef are copies of sign-off's SPEF of each corner, \
+	from $(VIEWS_SIGNOFF_SPEF_DIR), and $(TOP)_SS.lib, _TT.lib and _FF.lib were timed on them.
+views_same_spef := The three files are the same, since sign-off extracts one RC corner.
+views_parasitics_flow := Parasitics: $(TOP)_SS.spef, _TT.spef and _FF.spef are the router's own extraction of \
+	$(TOP_FINAL), and $(TOP)_SS.lib, _TT.lib and _FF.lib were timed on them. They are not sign-off's parasitics.
+views_parasitics_tile := Inside the models of $(TOP), every tile is timed by the model of $(TILE) at the same corner. \
+	$(TILE)_SS.lib, _TT.lib and _FF.lib and $(TILE)_SS.spef, _TT.spef and _FF.spef come from the tile's \
+	abstract and rest on the router's extraction of $(TILE_FINAL), not on sign-off's.
 $(VIEWS_BUILD)/README.txt: $(VIEWS_TOP_FILES) $(VIEWS_TILE_FILES)
 	{ echo "Hand-off views of $(TOP) and $(TILE), written by make views"; echo; \
 		echo "Sources: $(VIEWS_TOP_FINAL), $(VIEWS_TILE_FINAL) and $(VIEWS_TILE_ABSTRACT)"; \
@@ -123,6 +165,10 @@ $(VIEWS_BUILD)/README.txt: $(VIEWS_TOP_FILES) $(VIEWS_TILE_FILES)
 		echo "The clock-to-output arcs of the models carry no derate, and their setup and hold carry the"; \
 		echo "functional SDC's. Time them with its global derates (cell and net delays, late 1.05, early 0.95)."; \
 		echo "The libraries of $(TILE) keep the library names of its abstract (pdm_tile_slow, _typical, _fast)."; echo; \
+		{ echo "$(views_parasitics_$(VIEWS_PARASITICS))"; \
+			cmp -s $(VIEWS_TOP)/$(TOP)_SS.spef $(VIEWS_TOP)/$(TOP)_TT.spef && cmp -s $(VIEWS_TOP)/$(TOP)_SS.spef \
+				$(VIEWS_TOP)/$(TOP)_FF.spef && echo "$(views_same_spef)"; } | tr '\n' ' ' | fold -s -w 104 | sed 's/ *$$//'; echo; \
+		echo "$(views_parasitics_tile)" | fold -s -w 104 | sed 's/ *$$//'; echo; \
 		cd $(VIEWS_BUILD) && sha256sum $(patsubst $(VIEWS_BUILD)/%,%,$^); } > $@
 
 # ==============================================================================
@@ -133,8 +179,9 @@ $(VIEWS_BUILD)/README.txt: $(VIEWS_TOP_FILES) $(VIEWS_TILE_FILES)
 # puts every port at its clock edge, and the functional SDC's derates.
 #
 # The margin is 15 ps, about half the setup uncertainty of clk (28 ps), so that a model error stays well
-# inside what the parent keeps for the clock. The flat side uses the same netlists and extraction as the
-# views, so what remains is the error of the model's tables.
+# inside what the parent keeps for the clock. The flat side uses the same netlists and parasitics as the
+# views (sign-off's SPEF of the top, or the extraction with VIEWS_PARASITICS=flow, and the SPEF of the tile's
+# abstract in every copy), so what remains is the error of the model's tables.
 VIEWS_CHECK := $(VIEWS_BUILD)/check
 VIEWS_CHECK_CORNERS := SS FF
 VIEWS_MARGIN := 15
@@ -145,8 +192,8 @@ VIEWS_LEF_CHECK_tile = --macro $(TILE) --supply-layer M6 --obstruct M1 M2 M3 M4 
 
 # The flat macro: by default the final netlists with the SPEF of the views and of the tile's abstract.
 # VIEWS_FLAT_FROM=signoff times it on the layouts and parasitics of the last sign-off runs instead, as
-# flat-timing does. Their extraction differs from the flow's, so that comparison shows the extraction's
-# share as well as the model's.
+# flat-timing does. The tiles then carry sign-off's SPEF as well, while their models inside the top's rest
+# on the abstract's extraction, so that comparison shows the tile extraction's share as well as the model's.
 VIEWS_FLAT_FROM ?= views
 VIEWS_FLAT := $(VIEWS_CHECK)/$(VIEWS_FLAT_FROM)
 views_flat_liberty = $(views_cells_$(1)) $(TOP_SRAM_LIB)
@@ -203,8 +250,10 @@ check-views: views $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_FLAT)/flat_$(
 	exit $$status
 
 # The check must refuse the top's LEF with out_valid moved from the north to the south edge, and the
-# slow model handed off as the fast one, each for its reason.
+# slow model handed off as the fast one, each for its reason. The views must stop when sign-off's SPEF is
+# missing, and refuse the tile's sign-off SPEF handed over as the top's, which leaves most drivers bare.
 VIEWS_BAD := $(VIEWS_CHECK)/bad_input
+VIEWS_AGAIN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VIEWS_PARASITICS=signoff
 
 check-views-bad-input: views $(VIEWS_FLAT)/flat_FF.txt $(VIEWS_CHECK)/wrapper.v $(VIEWS_CHECK)/derates_model.sdc
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
@@ -220,6 +269,20 @@ check-views-bad-input: views $(VIEWS_FLAT)/flat_FF.txt $(VIEWS_CHECK)/wrapper.v 
 	@grep -E "^FAIL FF out_data clock_to_out_max: .* outside $(VIEWS_MARGIN)" $(VIEWS_BAD)/liberty.log \
 		&& ! grep -E "^FAIL (input|FF ports)" $(VIEWS_BAD)/liberty.log \
 		|| { cat $(VIEWS_BAD)/liberty.log; echo "the check failed the model for another reason"; exit 1; }
+	@if $(VIEWS_AGAIN) VIEWS_BUILD=$(VIEWS_BAD)/missing VIEWS_SIGNOFF_SPEF_DIR=$(VIEWS_BAD)/none \
+		$(VIEWS_BAD)/missing/top.sha > $(VIEWS_BAD)/missing.log 2>&1; then \
+		cat $(VIEWS_BAD)/missing.log; echo "the views went on without sign-off's SPEF"; exit 1; fi
+	@grep -F "views: sign-off's SPEF $(VIEWS_BAD)/none/SS.spef is missing" $(VIEWS_BAD)/missing.log \
+		&& [ ! -e $(VIEWS_BAD)/missing/top.sha ] \
+		|| { cat $(VIEWS_BAD)/missing.log; echo "the views stopped for another reason"; exit 1; }
+	@mkdir -p $(VIEWS_BAD)/other_spef && for corner in $(VIEWS_CORNERS); do \
+		cp build/signoff/$(TILE)/parasitics/$$corner.spef $(VIEWS_BAD)/other_spef/$$corner.spef || exit 1; done
+	@if $(VIEWS_AGAIN) VIEWS_BUILD=$(VIEWS_BAD)/other VIEWS_SIGNOFF_SPEF_DIR=$(VIEWS_BAD)/other_spef \
+		$(VIEWS_BAD)/other/$(TOP)/$(TOP)_FF.lib > $(VIEWS_BAD)/other.log 2>&1; then \
+		cat $(VIEWS_BAD)/other.log; echo "the views passed the tile's SPEF as the top's"; exit 1; fi
+	@grep -E "views: [0-9]+ drivers with loads lack parasitics in whole or in part" $(VIEWS_BAD)/other/$(TOP)/FF.log \
+		&& [ ! -e $(VIEWS_BAD)/other/$(TOP)/$(TOP)_FF.lib ] \
+		|| { tail -5 $(VIEWS_BAD)/other.log; echo "the views refused the tile's SPEF for another reason"; exit 1; }
 	@echo "refused as expected"
 
 # ==============================================================================
