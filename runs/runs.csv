@@ -8,3 +8,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 007,2026-12-25,pdm_top,grt,-65.0,-18507.6,4.9,0,,100273,12199.1,"clock tree +2.8 ps at SS, hold +10.0 ps at FF; global route -65.0 ps at SS with 673 ends failing, hold +4.9 ps at FF; SLVT/LVT/RVT 19.8/31.7/48.5%; tiles moved onto the M4/M5 tracks and placed again (+3.8 ps); detailed route not run"
 008,2026-12-25,pdm_top,gds,17.3,0.0,10.4,0,0,92006,11693.8,"stitched chains 40-47; noise cures off at global route; SRAM pin edges off the M5 tracks, shared tie cells, SRAM clocks on buffers of their own from the free-running tree; final +17.3 ps setup SS, +10.4 ps hold FF in both modes; SLVT/RVT 20.8/45.8%; no router violation"
 009,2026-12-25,pdm_top,signoff,26.7,0.0,10.3,0,0,92016,11694.6,"whole sign-off run on run 008's layout: SIGNOFF OPEN, 27 passed, size and ir open (69,463 cells; drop 2.69% VDD, 2.77% VSS); power 128.0 mW at the workload; flat timing passes (+19.0 ps setup SS, +10.3 ps hold FF)"
+010,2026-12-25,pdm_top,gds,5.1,0.0,11.3,0,0,92010,11301.9,"M8 and M9 mesh of 2 um straps at 7.2 um on run 008's netlist; static drop 1.05% VDD and 1.16% VSS (sign-off ir), grid, routing and drc pass; SLVT/RVT 20.7/44.2%"
+011,2026-12-25,pdm_top,grt,9.9,,10.0,,,90069,,"planned clock trunk from the west pin with equal branches to the tiles, on run 008's placement; tile-pin skew 27.2 ps at SS, 95 ps more insertion delay and 12% more clock power than the tree builder's tree, which stays the default"
