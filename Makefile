@@ -494,6 +494,7 @@ include scripts/flat_timing.mk
 include scripts/views.mk
 include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
+include scripts/formal.mk
 
 # ==============================================================================
 # CI
