@@ -384,6 +384,7 @@ clean-tile:
 
 # TOP LEVEL
 include flow/pdm_top/top.mk
+include scripts/booth_equiv.mk
 
 # ==============================================================================
 # OWN CHECKS
