@@ -49,6 +49,9 @@ $SYNTH ref --top "$top" "${lib_flags[@]}" "${remove_flags[@]}" --findings "$out/
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.found"; then golden_x=dont_care; fi
 
+clocks=(${EQUIV_CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
+
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<JOB
@@ -61,7 +64,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $EQUIV_THREADS
@@ -69,6 +72,10 @@ budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
 JOB
+
+# A design of several clocks names them all in EQUIV_CLOCKS. Its free registers then need best-effort
+# crossings and no control rule, so the paths between the clocks and pulses on clocks and resets go unjudged.
+if [ ${#clocks[@]} -gt 1 ]; then printf 'crossings: best_effort\ncontrol_rule: off\n' >> "$out/job.yaml"; fi
 
 # CHECK
 cd "$out"
