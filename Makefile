@@ -550,3 +550,12 @@ ci-top-synth: synth-top
 # The top's sign-off reads the tile's views at every corner.
 ci-tile-views:
 	for corner in slow typical fast; do $(MAKE) --no-print-directory abstract-tile ABSTRACT_CORNER=$$corner || exit 1; done
+
+# ==============================================================================
+# SIGN-OFF OF THE MACRO
+# ==============================================================================
+# Both levels from the checkout to GDS, the sign-off command on each, and every own check. A miss fails
+# the target unless signoff/pending lists it. SIGNOFF_ARGS goes to the command, --record by default.
+.PHONY: signoff
+signoff:
+	bash scripts/make_signoff.sh
