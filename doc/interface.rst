@@ -12,7 +12,7 @@ Ports of pdm_top
 port               width  dir     function
 =================  =====  ======  =========================================================
 ``clk``            1      in      compute clock, 941 ps
-``rst_n``          1      in      compute reset, active low, asynchronous to ``clk``
+``rst_n``          1      in      compute reset, active low, asynchronous to both clocks
 ``in_data``        512    in      16 samples, sample ``j`` at ``32*j +: 32``
 ``in_valid``       1      in      the word on ``in_data`` is valid
 ``out_data``       512    out     16 corrected samples, same layout

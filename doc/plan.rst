@@ -468,6 +468,52 @@ top, floorplan, each tile as a solid macro           78.6%        008
 
 The last line counts the tiles as sign-off does.
 
+Clocking
+--------
+
+The macro has two clocks, asynchronous to each other, and both enter on the west edge.
+
+========  =======  ===========================================  ===========  ==========
+clock     period   domain                                       setup        hold
+                                                                uncertainty  uncertainty
+========  =======  ===========================================  ===========  ==========
+``clk``   941 ps   feeder, buffer, SRAMs, loops, tiles          28 ps        8 ps
+``hclk``  2.5 ns   AHB-Lite slave, shadows, status copy         75 ps        8 ps
+========  =======  ===========================================  ===========  ==========
+
+Each tile has its own tree from its clock pin at the middle of its south edge, and its view
+states the insertion delay to its registers. At the top the tree builder builds the ``clk`` tree
+from the port with a skew bound of 25 ps and RVT buffers of BUFx4 to BUFx12, on M5 wires. It
+reads each tile's insertion delay from the view and starts the tile's branch that much earlier,
+so the tiles' registers and the centre's land together. The SRAM clock pins are taken off the
+net before the tree is built and each SRAM is then clocked through a BUFx6f of its own, fed from
+the nearest leaf of the tree that no clock gate controls. On one macro tree with the tiles they
+were clocked far ahead of the registers that feed them (run 007). The 18 clock gates of the
+centre get their branches from the same tree. ``hclk`` has a small tree of its own in the west
+region.
+
+The plan first placed an unloaded trunk from the west pin along the south margin to a root at
+the centre, with equal branches from there to the tile pins. ``flow/pdm_top/clock_trunk.tcl``
+builds that structure, and ``TOP_CLOCK_STRUCTURE = trunk`` selects it. On run 008's placement it
+lost to the tree builder's tree at global route, with 95 ps more insertion delay, 12% more clock
+power and 27.2 ps of skew at the tile clock pins against our bar of 25 ps (run 011). The tile pins
+sit at the middle of the tiles, so every branch runs back over the trunk, and the gated branches
+came out late, so every other group had to be padded up to them. The tree builder's tree is kept.
+
+``make clock-report-top`` measures the final tree at SS and FF, midway between the early and the
+late clock. Its bars are 25 ps of skew at the tile clock pins, 5% of the period between any port
+register and their mean arrival, and 60 ps of slew at any register's clock pin. On the final
+layout of run 008 with the parasitics of run 009 it read:
+
+==========================================  ==========  ==========
+figure                                      SS          FF
+==========================================  ==========  ==========
+``clk`` registers of the centre, mean       553.7 ps
+skew at the tile clock pins                 11.9 ps     14.3 ps
+skew at the port registers                  12.9 ps     9.1 ps
+clock power                                 3.61 mW     6.03 mW
+==========================================  ==========  ==========
+
 Power grid
 ----------
 
