@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work, and again later from the requirements alone.
-Each row gives the failing case that the review worked through, its severity, what changed
-and the test or run that covers it. Rows R1 to R12 come from the first review and S1 to S4
-from the second.
+The plan was reviewed before any design work, again later from the requirements alone, and a
+third time after the size plan, the outline, the power grid and the clock structure changed at
+and after RTL freeze. Each row gives the failing case that the review worked through, its
+severity, what changed and the test or run that covers it. Rows R1 to R12 come from the first
+review, S1 to S4 from the second and S5 to S7 from the third.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,30 @@ from the second.
        is held at 0, the bank is held and the acknowledge is ignored. A forced transfer
        follows.
      - Bench run ``reset_transfer``, compute reset at each cycle of a transfer
+   * - S5
+     - The supply model placed 16 um bumps of opposite rails 2.4 um apart, and two of them
+       reached past the die, so it could not be built. On run 009's layout with the new mesh,
+       VDD reads 1.18% with every feed group, 1.49% with every second group (43.2 um), 2.49%
+       with every fourth and 5.73% with every eighth.
+     - medium
+     - The model is now groups of feed points of the chip's grid on the M9 straps, and the
+       specification and the integration notes require a feed of each rail at least every
+       43.2 um along x, on straps of that rail.
+     - Sign-off's drop check of ``make signoff``, and a drop run of the final layout with every
+       second group (run 012)
+   * - S6
+     - The top's floorplan check bounded only the blended utilization, where a point is
+       535 um2. The top's own cells could grow by a tenth, filling the centre past 78%, and the
+       check still passed.
+     - medium
+     - The check also holds the top's own cells over the area that the tiles and SRAMs leave,
+       and the count with solid tiles, within 3 points of their floorplan values at RTL freeze.
+     - ``check-floorplan-top``, and its bad input with a tenth more cells of the top's own
+   * - S7
+     - A tile at the size ceiling of 28,050 cells needs 119% of its core, and the top's own
+       logic at 139,950 cells 97% of the area left by the tiles and SRAMs. No netlist that fits
+       the fixed outline can fail the size check.
+     - low
+     - None in the limits, which stay as set. The specification names the utilization bars of
+       the floorplan checks as the guard against growth.
+     - Floorplan checks of both levels in CI and in ``make signoff``

@@ -449,11 +449,15 @@ the SRAMs in four mirrored pairs around 9 um pin channels, and T4 to T7 in MY. T
 between tiles are 1.5 um. A south margin of 10 um carries the clock trunk, resets and test
 routes, and a north strip of 2.2 um holds the output port buffers.
 
-Utilization is a measured result of the fixed outline. For the tile we count its synthesized
+Utilization is a measured result of the fixed outline, and its bars are the guard against
+growth: the size ceilings lie above what the outline can hold. For the tile we count its synthesized
 cells with their scan flops over its core. For the top we count every standard cell of the
 macro, the tiles' included, and the SRAMs over the top's core. At RTL freeze the synthesized
 netlists filled 58% of the tile's core and 52% of the top's, and the floorplan checks hold
-each level's floorplan within 3 points of these figures.
+each level's floorplan within 3 points of these figures. A point of the top's blended figure is
+535 um2, so the top's check also holds two figures of its floorplan within 3 points of their
+values at RTL freeze: the top's own cells over the area that the tiles and SRAMs leave (45.7%),
+and the count with each tile as a solid macro (78.6%).
 
 ===================================================  ===========  ===
 count                                                utilization  run
@@ -464,9 +468,10 @@ top, synthesized cells of both levels and the SRAMs  52.0%        008
 top, floorplan                                       52.7%        008
 top, final layout                                    56.4%        008
 top, floorplan, each tile as a solid macro           78.6%        008
+top, floorplan, own cells over the area left free    45.7%        008
 ===================================================  ===========  ===
 
-The last line counts the tiles as sign-off does.
+The line with solid tiles counts them as sign-off does.
 
 Clocking
 --------
@@ -525,13 +530,14 @@ the top's own M6 straps. M5 straps over each SRAM join its M4 supply stripes to 
 carry no signals and form the mesh.
 
 The chip's grid feeds the macro through its M9 straps, which are the supply pins ``VDD`` and
-``VSS``. We assume bumps of 16 um at a pitch of 21.6 um along x for each rail, in two rows
-across the strip, the south row over y = 16.4 to 32.0 um and the north row over y = 64.7 to
-80.3 um. VDD and VSS alternate between the rows, so that a rail's bumps stand 21.6 um apart
-along x and alternate in y. Each bump lands on one M9 strap of its rail, the VDD bumps at
-x = 8.55 + 21.6k um and the VSS bumps at x = 5.35 + 21.6k um, and the chip's via array feeds
-the strap at three points 7 um apart along it. Sign-off and the integration notes use the same
-points, and the integration notes ask the chip team to confirm them against its bump map.
+``VSS``. We model the chip's connection as groups of feed points on these straps. Each group
+is three points 7 um apart along one strap, over y = 17.2 to 31.2 um in the south row and
+y = 65.5 to 79.5 um in the north row. Along x the groups of each rail stand 21.6 um apart and
+alternate between the rows, the ``VDD`` groups at x = 8.55 + 21.6k um and the ``VSS`` groups at
+x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. The chip's grid must feed each
+rail at least every 43.2 um along x, on straps of that rail (``VDD`` straps are centred at
+x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). Sign-off and the
+integration notes use the same points.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
 is as follows.

@@ -67,6 +67,10 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="the fixed die, um")
     parser.add_argument("--utilization", type=float, required=True, help="the plan's top utilization")
     parser.add_argument("--tile-utilization", type=float, required=True, help="the plan's tile utilization")
+    parser.add_argument("--solid-utilization", type=float, required=True,
+                        help="the floorplan's utilization with the tiles as solid macros, at the RTL freeze")
+    parser.add_argument("--free-utilization", type=float, required=True,
+                        help="the floorplan's share of the top's own cells in the area that the tiles and SRAMs leave, at the RTL freeze")
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the plan")
     parser.add_argument("--least-channel", type=float, default=1.0)
     parser.add_argument("--most-channel", type=float, default=10.0)
@@ -96,6 +100,7 @@ def main():
     plan = (top_logic + len(tiles) * tile_logic + sram_area) / area(core)
     solid = (top_logic + top_taps + len(tiles) * tile_width * tile_height + sram_area) / area(core)
     tile_plan = tile_logic / area(tile_core)
+    free = top_logic / (area(core) - len(tiles) * tile_width * tile_height - sram_area)
 
     print("UTILIZATION")
     print("%-44s %10s %10s" % ("figure", "value", "plan"))
@@ -104,11 +109,20 @@ def main():
     print("%-44s %10.1f" % ("cells of one tile, um2", tile_logic))
     print("%-44s %10.1f" % ("SRAMs, um2", sram_area))
     print("%-44s %9.1f%% %9.1f%%" % ("top, every cell of both levels and the SRAMs", 100 * plan, 100 * args.utilization))
-    print("%-44s %9.1f%%" % ("top, tiles as solid macros (sign-off's count)", 100 * solid))
+    print("%-44s %9.1f%% %9.1f%%" % ("top, tiles as solid macros (sign-off's count)", 100 * solid, 100 * args.solid_utilization))
+    print("%-44s %9.1f%% %9.1f%%" % ("top's own cells, area left by tiles and SRAMs", 100 * free, 100 * args.free_utilization))
     print("%-44s %9.1f%% %9.1f%%" % ("tile, its cells over its core", 100 * tile_plan, 100 * args.tile_utilization))
     if abs(plan - args.utilization) > args.tolerance:
         failures.append("top utilization %.1f%% is more than %.0f points from %.0f%%"
                         % (100 * plan, 100 * args.tolerance, 100 * args.utilization))
+    # The blended figure moves by only a point for 535 um2 of the top's own cells, so the top's own
+    # share and sign-off's count are bounded on their own.
+    if abs(solid - args.solid_utilization) > args.tolerance:
+        failures.append("utilization with solid tiles %.1f%% is more than %.0f points from %.1f%%"
+                        % (100 * solid, 100 * args.tolerance, 100 * args.solid_utilization))
+    if abs(free - args.free_utilization) > args.tolerance:
+        failures.append("the top's own cells fill %.1f%% of the area left by tiles and SRAMs, more than %.0f points from %.1f%%"
+                        % (100 * free, 100 * args.tolerance, 100 * args.free_utilization))
     if abs(tile_plan - args.tile_utilization) > args.tolerance:
         failures.append("tile utilization %.1f%% is more than %.0f points from %.0f%%"
                         % (100 * tile_plan, 100 * args.tolerance, 100 * args.tile_utilization))

@@ -304,14 +304,20 @@ top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$
 # FLOORPLAN CHECK
 # Utilization of both levels, channels, pin sides and orientations; TOP_CHECK_DEF may name a later DEF.
 TOP_CHECK_DEF ?= $(TOP_FLOORPLAN_DEF)
+# Floorplan figures at the RTL freeze (run 008): the tiles counted as solid macros, and the top's own
+# cells over the area that the tiles and SRAMs leave.
+TOP_SOLID_UTILIZATION := 0.786
+TOP_FREE_UTILIZATION := 0.457
 TOP_CHECK := $(PYTHON) scripts/report_utilization_top.py --tile-def $(TOP_TILE_DEF) \
 	$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) \
-	--die $(TOP_DIE) --utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION)
+	--die $(TOP_DIE) --utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION) \
+	--solid-utilization $(TOP_SOLID_UTILIZATION) --free-utilization $(TOP_FREE_UTILIZATION)
 
 check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_TILE_DEF)
 	$(TOP_CHECK) --def $(TOP_CHECK_DEF)
 
-# The check must refuse a floorplan in which T5 is not mirrored, and a die taller than the fixed one.
+# The check must refuse a floorplan in which T5 is not mirrored, a die taller than the fixed one, and a top with
+# about a tenth more cells of its own, which the blended figure alone lets through.
 check-floorplan-top-bad-input: $(TOP_FLOORPLAN_DEF) $(TOP_TILE_DEF)
 	mkdir -p $(TOP_BUILD)/bad_input
 	sed 's/^\( *- u_tile5 pdm_tile + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $(TOP_FLOORPLAN_DEF) > $(TOP_BUILD)/bad_input/$(TOP).def
@@ -322,6 +328,12 @@ check-floorplan-top-bad-input: $(TOP_FLOORPLAN_DEF) $(TOP_TILE_DEF)
 	@if $(TOP_CHECK) --def $(TOP_BUILD)/bad_input/die.def > $(TOP_BUILD)/bad_input/die.log 2>&1; then \
 		cat $(TOP_BUILD)/bad_input/die.log; echo "the check passed a taller die"; exit 1; \
 	else grep "FAIL the die is 571.968 x 97.200 um" $(TOP_BUILD)/bad_input/die.log && echo "refused as expected"; fi
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		{ print } inside && /^ *- / && !/ (pdm_tile|fakeregfile_128x64|TAPCELL_ASAP7_75t_[RL]+) / && NR % 10 == 0 { sub(/- [^ ]+/, "&_copy"); print }' \
+		$(TOP_FLOORPLAN_DEF) > $(TOP_BUILD)/bad_input/grown.def
+	@if $(TOP_CHECK) --def $(TOP_BUILD)/bad_input/grown.def > $(TOP_BUILD)/bad_input/grown.log 2>&1; then \
+		cat $(TOP_BUILD)/bad_input/grown.log; echo "the check passed a top with a tenth more cells of its own"; exit 1; \
+	else grep "FAIL the top's own cells fill" $(TOP_BUILD)/bad_input/grown.log && echo "refused as expected"; fi
 
 clean-top:
 	rm -rf $(TOP_BUILD)
