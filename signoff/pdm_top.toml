@@ -95,9 +95,9 @@ names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "h
 reason = "SEQ and NONSEQ transfers are taken alike, and no register has a field above bit 15"
 
 # POWER AND DROP
-# The supply model of the specification (Power grid): bumps of 16 um at 21.6 um along x for each
-# rail, in a south row over y 16.4 to 32.0 um and a north row over y 64.7 to 80.3 um, VDD and VSS
-# alternating between the rows. Each bump feeds one M9 strap of its rail at three points 7 um apart.
+# The supply model of the specification (Power grid): the chip's grid feeds each rail's M9 straps in
+# groups of three points 7 um apart along one strap, groups 21.6 um apart along x and alternating
+# between a south row (y 17.2 to 31.2 um) and a north row (y 65.5 to 79.5 um).
 [power]
 mode = "func"
 workload = "test=workload"
