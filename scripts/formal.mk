@@ -21,3 +21,27 @@ mutant-proof-bad-input:
 	@grep -q "returned FAIL for basecase" $(FORMAL_BUILD)/bad_input/sby.log \
 		|| { echo "the counterexample does not start from the reset"; exit 1; }
 	@echo "refused as expected"
+
+# TONE AMPLITUDE SWEEP
+# Mutant 11 lowers the saturation threshold of the tone amplitude's imaginary part from 1023 to 991.
+# The carrier turns vx onto the real axis by its own CORDIC angle, so the imaginary part is only the
+# angle's residual and stays far below that. The sweep drives every vector on the edge of the 19-bit
+# square and four million random ones, and fails if any rounded imaginary part exceeds 991. With the
+# angle's sign flipped, the bad input must reach the threshold.
+SWEEP_BUILD := build/formal/tone_sweep
+SWEEP_SOURCES := rtl/pdm_pkg.sv rtl/pdm_sine_table.sv rtl/pdm_trig.sv rtl/pdm_clock_gate.sv rtl/pdm_cordic.sv \
+	rtl/pdm_carrier.sv tests/ICGx1_ASAP7_75t_R.sv tests/tone_sweep_tb.sv
+
+.PHONY: mutant-sweep mutant-sweep-bad-input
+
+mutant-sweep:
+	@mkdir -p $(SWEEP_BUILD)
+	@$(call run_sim,tone_sweep_tb,$(SWEEP_SOURCES),,,$(SWEEP_BUILD)/sweep.log); \
+		status=$$?; tail -2 $(SWEEP_BUILD)/sweep.log; exit $$status
+
+mutant-sweep-bad-input:
+	@mkdir -p $(SWEEP_BUILD)
+	@echo "+flip_angle" > $(SWEEP_BUILD)/flip.args
+	@if $(call run_sim,tone_sweep_tb,$(SWEEP_SOURCES),,$(SWEEP_BUILD)/flip.args,$(SWEEP_BUILD)/bad_input.log); then \
+		tail -2 $(SWEEP_BUILD)/bad_input.log; echo "the sweep passed with the angle's sign flipped"; exit 1; fi
+	@grep -F "SWEEP FAIL" $(SWEEP_BUILD)/bad_input.log && echo "refused as expected"

@@ -73,6 +73,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
   fi
 fi
 step mutant-proof mutant-proof make "${make_args[@]}" mutant-proof
+step mutant-sweep mutant-sweep make "${make_args[@]}" mutant-sweep
 
 minutes=$(( ($(date +%s) - start + 59) / 60 ))
 printf '\nmake signoff took %d minutes\n' $minutes >> $summary
