@@ -132,15 +132,17 @@ review, S1 to S4 from the second and S5 to S7 from the third.
      - Bench run ``reset_transfer``, compute reset at each cycle of a transfer
    * - S5
      - The supply model placed 16 um bumps of opposite rails 2.4 um apart, and two of them
-       reached past the die, so it could not be built. On run 009's layout with the new mesh,
-       VDD reads 1.18% with every feed group, 1.49% with every second group (43.2 um), 2.49%
-       with every fourth and 5.73% with every eighth.
+       reached past the die, so it could not be built. The drop holds only for a dense feed: a
+       trial drop analysis of run 009's layout with the new mesh read 1.18% on VDD with every
+       group, 1.49% with every second (43.2 um), 2.49% with every fourth and 5.73% with every
+       eighth.
      - medium
-     - The model is now groups of feed points of the chip's grid on the M9 straps, and the
-       specification and the integration notes require a feed of each rail at least every
-       43.2 um along x, on straps of that rail.
-     - Sign-off's drop check of ``make signoff``, and a drop run of the final layout with every
-       second group (run 012)
+     - The model is now groups of feed points of the chip's grid on the M9 straps. The
+       specification and the integration notes require a feed of each rail in both rows, a
+       group at least every 86.4 um along x in each row, on straps of that rail. On the final
+       layout sign-off reads 1.69% and 1.75% with that feed.
+     - Sign-off's drop check of ``make signoff``, and its drop check with the sparser feed of
+       ``signoff/pdm_top_sparse_feed.toml`` (run 012)
    * - S6
      - The top's floorplan check bounded only the blended utilization, where a point is
        535 um2. The top's own cells could grow by a tenth, filling the centre past 78%, and the

@@ -534,10 +534,12 @@ The chip's grid feeds the macro through its M9 straps, which are the supply pins
 is three points 7 um apart along one strap, over y = 17.2 to 31.2 um in the south row and
 y = 65.5 to 79.5 um in the north row. Along x the groups of each rail stand 21.6 um apart and
 alternate between the rows, the ``VDD`` groups at x = 8.55 + 21.6k um and the ``VSS`` groups at
-x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. The chip's grid must feed each
-rail at least every 43.2 um along x, on straps of that rail (``VDD`` straps are centred at
-x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). Sign-off and the
-integration notes use the same points.
+x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. Sign-off and the integration
+notes use the same points. The chip's grid must feed each rail in both rows, with a group at
+least every 86.4 um along x in each row, on straps of that rail (``VDD`` straps are centred at
+x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). On the final layout of
+run 012 sign-off reads 1.69% on ``VDD`` and 1.75% on ``VSS`` with that sparser feed
+(``signoff/pdm_top_sparse_feed.toml``), against 1.05% and 1.16% with every group.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
 is as follows.
