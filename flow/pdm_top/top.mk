@@ -47,7 +47,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 # Scripts of the stages through placement. Those of the later stages leave the placed top as it is.
 TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl eco.tcl clock_trunk.tcl \
 	clock_balance.tcl)
-TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard $(TOP_FLOW)/*.tcl))
+TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_FLOW)/picture.tcl,$(wildcard $(TOP_FLOW)/*.tcl))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
 
