@@ -508,16 +508,21 @@ came out late, so every other group had to be padded up to them. The tree builde
 ``make clock-report-top`` measures the final tree at SS and FF, midway between the early and the
 late clock. Its bars are 25 ps of skew at the tile clock pins, 5% of the period between any port
 register and their mean arrival, and 60 ps of slew at any register's clock pin. On the final
-layout of run 008 with the parasitics of run 009 it read:
+layout of run 012 with sign-off's parasitics it read:
 
 ==========================================  ==========  ==========
 figure                                      SS          FF
 ==========================================  ==========  ==========
-``clk`` registers of the centre, mean       553.7 ps
-skew at the tile clock pins                 11.9 ps     14.3 ps
-skew at the port registers                  12.9 ps     9.1 ps
-clock power                                 3.61 mW     6.03 mW
+``clk`` registers, mean                     567.1 ps    321.2 ps
+tile clock pins, mean                       387.2 ps    224.6 ps
+skew at the tile clock pins                 25.6 ps     16.1 ps
+skew at the port registers                  14.3 ps     13.5 ps
+worst slew at a register's clock pin        38.3 ps     23.6 ps
+clock power                                 3.84 mW     6.40 mW
 ==========================================  ==========  ==========
+
+The skew at the tile clock pins misses its bar at SS: the west tiles' pins arrive about 20 ps
+after the east tiles'. On run 008's layout, before the mesh of M8 and M9 changed, it was 11.9 ps.
 
 Power grid
 ----------

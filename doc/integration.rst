@@ -1,0 +1,331 @@
+Clarence-PDM integration notes
+==============================
+
+``pdm_top`` is a hard macro of one lane of the receiver, a strip of 571.968 x 96.660 um. The
+upstream receive DSP abuts its south edge, where the 512-bit sample input enters, and the FEC
+decoder abuts its north edge, where the corrected samples leave. AHB-Lite, clocks, resets and
+test ports are on the west edge. Functions, ports and registers are specified in the
+Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
+that measured it, as listed in ``runs/``.
+
+Both levels pass the sign-off command's every check on the final layout (run 012), and so does
+every check of the project's own but the clock report, whose spread at the tile clock pins is
+25.6 ps at SS against its bar of 25 ps. The macro is therefore not signed off, as listed under
+Open below. Release 1.0 is built from that layout.
+
+Outline
+-------
+
+=================  ==================================  ===================================
+figure             value                               note
+=================  ==================================  ===================================
+die                571.968 x 96.660 um                 55,286.4 um2, 5.9:1
+core               1.350 to 570.618 x 1.350 to 95.310  1.35 um margin on every side
+signal routing     M1 to M7                            tiles on M1 to M6
+supply             M8 and M9 mesh                      pins on M9
+instances          8 ``pdm_tile``, 8 SRAMs             tiles T0 to T3 in R0, T4 to T7 in MY
+=================  ==================================  ===================================
+
+The outline is fixed, and the limits hold its die area to at most 55,300 um2. The macro is
+meant to be placed in R0, with its south edge towards the upstream DSP, because the port
+budgets below assume both neighbours abut.
+
+Pins
+----
+
+Signal pins are 24 nm wide and sit on the die edge. The table below and the supply table under
+Power are written by ``scripts/pin_table.py`` from the final DEF of run 012
+(``python3 scripts/pin_table.py build/pdm_top/final/pdm_top.def``, with ``--supply`` for the
+second). Positions run along the edge, x on the south and north edges and y on the west edge.
+
+=====  ===============  ======  =====  =====  ============================
+edge   ports            dir     layer  count  position along the edge (um)
+=====  ===============  ======  =====  =====  ============================
+south  in_data[511:0]   input   M5     512    202.2 to 379.7
+south  in_valid         input   M5     1      291.4
+north  out_data[511:0]  output  M5     512    13.7 to 568.2
+north  out_valid        output  M5     1      527.1
+west   clk              input   M4     1      3.4
+west   rst_n            input   M4     1      3.6
+west   scan_en          input   M4     1      3.8
+west   test_mode        input   M4     1      3.9
+west   hclk             input   M4     1      4.1
+west   hresetn          input   M4     1      4.3
+west   hsel             input   M4     1      4.5
+west   hready           input   M4     1      4.7
+west   hwrite           input   M4     1      4.9
+west   htrans[1:0]      input   M4     2      5.1 to 5.3
+west   hsize[2:0]       input   M4     3      5.5 to 5.9
+west   haddr[11:0]      input   M4     12     6.1 to 8.2
+west   hwdata[31:0]     input   M4     32     8.4 to 14.3
+west   hrdata[31:0]     output  M4     32     14.5 to 20.5
+west   hreadyout        output  M4     1      20.7
+west   hresp            output  M4     1      20.8
+west   scan_in[47:0]    input   M4     48     21.0 to 30.1
+west   scan_out[47:0]   output  M4     48     30.3 to 39.3
+=====  ===============  ======  =====  =====  ============================
+
+The input bus lies over the centre block, in bit order from west to east. The output bus lies
+in eight groups, ``out_data[64k+63:64k]`` over tile ``k``. Its bits ascend from west to east
+over T0 to T3 and descend over the mirrored T4 to T7. The east edge has no pins.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Every path between them ends at a
+synchronizer's first stage or starts at a held bank, and the SDC bounds each one with a maximum
+delay.
+
+========  ================  ==============  =================  ================
+port      func              shift           setup uncertainty  hold uncertainty
+========  ================  ==============  =================  ================
+``clk``   941 ps            5 ns (200 MHz)  28 ps              8 ps
+``hclk``  2.5 ns (400 MHz)  5 ns (200 MHz)  75 ps              8 ps
+========  ================  ==============  =================  ================
+
+In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
+
+The arrivals below are counted from the clock pins and taken midway between the early and the
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 012).
+The tiles' own insertion delay, from their clock pin to their registers, adds 182 ps at SS and
+93 ps at FF (the tile's sign-off, run 012), so the tiles' registers land with the centre's.
+
+==========================  ================  ================
+pins                        SS (ps)           FF (ps)
+==========================  ================  ================
+``clk`` registers (6,255)   554.3 to 584.0    306.4 to 335.1
+``clk`` port registers      560.8 to 581.4    310.8 to 334.7
+tile clock pins (8)         374.8 to 400.4    218.7 to 234.8
+SRAM clock pins (8 SRAMs)   440.5 to 622.6    254.9 to 345.5
+``hclk`` registers (184)    349.0 to 361.3    196.0 to 205.4
+==========================  ================  ================
+
+The spread at the port registers is 14.3 ps at SS and 13.5 ps at FF from their mean, against
+47 ps, and the worst slew at a register's clock pin 38.3 ps at SS. The clock network draws
+3.84 mW at SS and 6.40 mW at FF. Sign-off read 567 ps of latency, 29.6 ps of clock skew, 28.0 ps of
+clock slew and 14.4 ps of skew at the port registers (run 012).
+
+Port budgets
+------------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Each budget
+counts from the clock edge at the macro's port registers, at their mean arrival, and not from
+the clock pin. The chip's tree must therefore bring the neighbours' registers to about the
+arrival given above for the port registers, or the difference comes out of the budget. All
+minimum delays are 0.
+
+In ``func``:
+
+=========================================  =====  ==========  ===========  ======
+ports                                      clock  input (ps)  output (ps)  share
+=========================================  =====  ==========  ===========  ======
+``in_data``, ``in_valid``                  clk    376                      40%
+``out_data``, ``out_valid``                clk                423          45%
+AHB-Lite inputs, ``hresetn``               hclk   1,250                    50%
+AHB-Lite outputs                           hclk               1,250        50%
+``rst_n``, ``scan_en``, ``test_mode``      clk    470.5                    50%
+``scan_in[46:0]``, ``scan_out[46:0]``      clk    470.5       470.5        50%
+``scan_in[47]``, ``scan_out[47]``          hclk   1,250       1,250        50%
+=========================================  =====  ==========  ===========  ======
+
+The AHB-Lite inputs are ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata`` and
+``hready``, and its outputs ``hrdata``, ``hreadyout`` and ``hresp``.
+
+In ``shift`` every port is held to 2,500 ps, half of the shift period, against the same clock
+as in ``func``. The sign-off limits hold the same budgets, so they can't be widened from the
+chip's side without changing the specification.
+
+Note the following about single ports:
+
+* ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` by case
+  analysis. They must be static in operation, and change only between modes.
+* ``rst_n`` is asynchronous, so a bound takes the place of its budget. It must reach the
+  first stages of its synchronizers within 1,411.5 ps, which holds its 470.5 ps input delay and
+  one compute period.
+* ``hresetn`` is timed as an AHB input on ``hclk``, and into the compute domain's synchronizer
+  within 2,191 ps.
+* ``hreadyout`` is tied to 1 and ``hresp`` to 0.
+
+Resets
+------
+
+Both resets are active low. Every flop that a reset clears takes it synchronously, so both
+clocks must run while a reset is asserted. ``rst_n`` may change at any time and is synchronized
+into each domain. ``hresetn`` must be deasserted in step with ``hclk``, as the AHB-Lite system
+does. In ``test_mode`` every internal reset is held inactive, so ``test_mode`` must be 0 for a
+reset to act.
+
+===========  ========================================  ==========================
+reset        minimum length                            at the functional clocks
+===========  ========================================  ==========================
+``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``    22.6 ns
+``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    22.6 ns
+===========  ========================================  ==========================
+
+The lengths let each domain see the other's reset through its synchronizer. A slower clock
+lengthens them in proportion. Either reset may be applied alone, and the Clarence-PDM interface
+gives the outcome of each case in its Resets section. After power-up we expect this sequence:
+
+1. Start ``clk`` and ``hclk``, with ``test_mode`` and ``scan_en`` at 0.
+2. Assert ``rst_n`` and ``hresetn`` together for at least the lengths above.
+3. Deassert ``hresetn`` on an edge of ``hclk``, and ``rst_n`` at any time. The slave takes an
+   AHB-Lite transfer from the first ``hclk`` cycle after ``hresetn`` rises.
+4. The fabric side sends a forced transfer of the reset values, which starts acquisition with
+   ``LOOP_EN`` at its reset value of 1.
+5. Write ``TONE_STEP``, ``AVERAGE``, ``GAIN`` and ``OFFSET``, then write ``CTRL`` with
+   ``LOOP_EN``, ``TRACK_EN`` and ``ACQUIRE`` set (0x00000103) to start acquisition from the
+   programmed values.
+6. ``out_valid`` stays low until acquisition ends, which ``STATUS`` shows by ``LOCKED`` or
+   ``TIMEOUT``.
+
+``out_valid`` falls four ``clk`` edges after ``rst_n`` is asserted, and ``in_valid`` is ignored
+during the compute reset.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the macro's mesh, which run north to south over
+the height of the die in pairs of one ``VSS`` and one ``VDD`` strap, 1 um apart. Below them the
+M8 straps of both rails run east to west at the same width, spacing and pitch. The table is
+written by ``scripts/pin_table.py --supply`` from the final DEF of run 012.
+
+===  =====  ======  ==========  ==========  =================  =============
+net  layer  straps  width (um)  pitch (um)  x of centres (um)  y (um)
+===  =====  ======  ==========  ==========  =================  =============
+VDD  M9     79      2.00        7.2         8.35 to 569.95     1.34 to 95.32
+VSS  M9     79      2.00        7.2         5.35 to 566.95     1.34 to 95.32
+===  =====  ======  ==========  ==========  =================  =============
+
+The supply is 0.7 V at TT, 0.63 V at SS and 0.77 V at FF, the kit's corners. The macro's power
+at the sustained workload, its share in the tiles and SRAMs and the drop are given in the
+README's table of results (run 012). Each tile counts with the power of its own run and each
+SRAM with the assumed 2 mW.
+
+Supply model
+~~~~~~~~~~~~
+
+The static drop was computed for this feed, which the specification states under Power grid.
+The chip's grid reaches the macro's M9 straps in groups of three feed points 7 um apart along one
+strap, in a south row over y = 17.2 to 31.2 um and a north row over y = 65.5 to 79.5 um. Along x
+the groups of each rail stand 21.6 um apart and alternate between the rows.
+
+=======  ===========================  ===========================
+rail     south row, y = 17.2 to 31.2  north row, y = 65.5 to 79.5
+=======  ===========================  ===========================
+``VDD``  x = 8.55 + 43.2n             x = 30.15 + 43.2n
+``VSS``  x = 26.95 + 43.2n            x = 5.35 + 43.2n
+=======  ===========================  ===========================
+
+Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid must feed each
+rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
+rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
+2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
+final layout (run 012) sign-off reads:
+
+=====================================================  ========  ========
+feed                                                   ``VDD``   ``VSS``
+=====================================================  ========  ========
+every group, both rows (``signoff/pdm_top.toml``)      1.05%     1.16%
+every second group of each row, both rows              1.69%     1.75%
+(``signoff/pdm_top_sparse_feed.toml``, drop only)
+=====================================================  ========  ========
+
+Both rows are needed. In a trial of our own on the same layout, every second ``VSS`` group taken
+from the north row alone read 3.11%.
+The centre block and its SRAMs draw about 2.7 W/mm2. The 3% limit of
+the specification is shared as 2% at the top and 1% in the tile.
+
+Test
+----
+
+The macro is full scan with 48 chains. In ``shift`` both ``test_mode`` and ``scan_en`` are 1 and
+both clock ports carry the 200 MHz shift clock. ``scan_en`` makes every flop take its scan
+input and every clock gate pass the clock. ``test_mode`` holds every internal reset inactive and
+opens the scan outputs, which are 0 while it is low. In operation both ports are 0.
+
+=========  ======  ============  ===================  ===============================
+chains     clock   flops each    polarity             path
+=========  ======  ============  ===================  ===============================
+0 to 39    clk     317 or 315    inverting            ``scan_in[5k+c]`` through chain
+                                                      ``c`` of tile ``k``
+40 to 45   clk     894           not inverting        top's own flops
+46         clk     891           inverting            top's own flops
+47         hclk    184           not inverting        top's own flops on ``hclk``
+=========  ======  ============  ===================  ===============================
+
+Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
+location after placement, so their lengths and polarity belong to one layout (run 012), and
+the scan check reads them again from every build. The longest chain takes 894 shift cycles, 4.47 us
+at 200 MHz. ``make scan-shift-top`` shifted all 48 chains of the final netlist in 958 cycles
+with no failure (run 012). Capture uses the same clocks with ``scan_en`` at 0. No separate
+capture mode is constrained, and no test patterns or fault coverage were produced.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels under ``build/views`` from the final
+routed databases, and ``make check-views`` checks them. None of them is committed.
+
+===========  =========================================  =======================================
+view         ``pdm_top``                                ``pdm_tile``
+===========  =========================================  =======================================
+GDS          final layout with the tiles merged in;     final layout
+             the SRAMs are empty cells, listed in
+             ``pdm_top.gds.black_boxes.txt``
+LEF          size, signal pins on their edges,          size, pins, supply pins on M6
+             blockages on M1 to M8, supply pins on M9
+Liberty      ``func`` at SS, TT and FF                  ``func`` at SS, TT and FF
+netlist      final gate-level netlist                   final gate-level netlist
+SPEF         sign-off's extraction, one RC corner,      the router's extraction, SS, TT and FF
+             under the names SS, TT and FF
+SDC          ``func`` and ``shift``                     ``func`` and ``shift``
+Vt mix       report from the final DEF                  report from the final DEF
+===========  =========================================  =======================================
+
+The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C.
+Each Liberty corner is written in a session of its own, from the functional SDC without driving
+cells, so that no corner takes another's arcs and no arc counts a driver. The clock-to-output arcs
+carry no derate, while setup and hold already include the SDC's, so time the models with the
+functional SDC's global derates (late 1.05, early 0.95 on cells and nets). There is no model for
+``shift``, whose ports are timed in the SDC of that mode. ``make check-views`` compares the LEF with
+the DEF (size, pin names, edges and layers) and times the top's models alone against flat timing of
+the macro at its ports, within 15 ps at SS and FF. Its figures are in the README.
+
+Estimates
+---------
+
+Some figures rest on models that are not sign-off quality, and stay estimates until the chip
+replaces them:
+
+* The kit's SRAM ``fakeregfile_128x64`` has a typical Liberty view only (0.7 V, 25 C). The SS
+  and FF corners read it unchanged with a derate of 10% instead of the cells' 5%, so every path
+  that touches an SRAM is an estimate at those corners.
+* The SRAM has no layout. It is an empty cell in the GDS, which DRC and the layout-to-netlist
+  check take as its LEF pins.
+* Each SRAM is assumed to draw 2 mW, for power and IR drop alike.
+* The feed of the supply is assumed, as the Supply model above describes.
+* The power figure comes from activity without cell delays, so glitch power is left out.
+* Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
+  tile copy's own parasitics, confirmed the result with +14.2 ps of setup at SS in ``func`` and
+  +10.8 ps of hold at FF in both modes (run 012).
+
+The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
+traced metal to the cells' pins without extracting devices (run 012).
+
+Open
+----
+
+* The spread at the tile clock pins is 25.6 ps at SS, over the clock report's bar of 25 ps
+  (run 012). The west tiles' pins arrive about 20 ps after the east tiles'. Sign-off's clock,
+  port-skew and slack checks and flat timing pass on the same layout.
+* The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
+  which lost on insertion delay, clock power and tile-pin skew (run 011).
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,244 markers in 15 rules
+  that stock blocks break too, which sign-off does not judge (run 012).
+* The proof of the final netlist against the RTL left 1,071 of 24,328 compare points, in the
+  aligner's products among others, resting on 20,000 random cycles (run 012).
+* Two mutants of the top and three of the tile survive sign-off's draw. One is proved
+  equivalent under the minimum reset, one is shown unable to act by a sweep, and the tile's
+  three drop a reset mask on ``test_mode`` that the top already applies.
+* The functional SDC cuts setup from the ``scan_in`` ports to the tiles' ``scan_in`` pins, which
+  rests on ``scan_en`` being 0 in operation.
