@@ -38,6 +38,28 @@ top_slacks before
 remove_fillers
 global_route -start_incremental
 
+# TILE CLOCK PINS
+# Routing can leave the west tiles' clock pins up to 26 ps after the east tiles' at SS (run 012). A tile pin
+# that arrives more than TOP_TILE_CLOCK_SPREAD ps before the latest gets a delay buffer ahead of it, and the
+# repair below then answers for the paths that the later clock moves.
+if {[info exists ::env(TOP_TILE_CLOCK_SPREAD)] && $::env(TOP_TILE_CLOCK_SPREAD) ne ""} {
+  set tile_arrivals [dict create]
+  foreach pin [get_pins u_tile*/clk] {
+    dict set tile_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $tile_arrivals]]
+  set index 0
+  dict for {pin arrival} $tile_arrivals {
+    puts [format "tile clock pin %s at %.1f ps, %.1f ps before the latest" $pin $arrival [expr {$latest - $arrival}]]
+    if {$latest - $arrival <= $::env(TOP_TILE_CLOCK_SPREAD)} continue
+    insert_buffer -buffer_cell $::env(TOP_TILE_CLOCK_BUFFER) -load_pins [get_pins $pin] \
+      -buffer_name tile_clock_delay_$index -net_name tile_clock_delay_$index
+    incr index
+  }
+  estimate_parasitics -global_routing
+  puts "tile clock pins: $index delay buffers"
+}
+
 # Slews and loads with the test inputs free. Under case analysis their nets are left out, and the
 # routed scan enable tree put 15 scan-enable pins over the slew limit at SS. Sign-off read 390 ps on
 # a net that our extraction kept under the limit of 320 ps, so the repair keeps a margin of 30%.
