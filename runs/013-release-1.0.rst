@@ -16,7 +16,7 @@ changed. No stage of either level was rebuilt, and both layouts are run 012's.
 ======================  ==========================================  ==========================================
 level                   verdict                                     notes
 ======================  ==========================================  ==========================================
-``pdm_tile``            SIGNOFF PASS, 28 checks, 6 not applicable   record: every figure within 2% of run 012
+``pdm_tile``            SIGNOFF PASS, 28 checks, 6 not applicable   record: 16 of 16 figures within 2%    
 ``pdm_top``             SIGNOFF PASS, 30 checks, 4 not applicable   record: 18 of 18 figures within 2%
 ======================  ==========================================  ==========================================
 
