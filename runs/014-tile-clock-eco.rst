@@ -34,11 +34,31 @@ late on the extracted wires, it added 20 to 26 ps, and the west tiles' pins came
 earlier after the repair. Trial 1 buffered T3, which then ended the latest of all. Trial 2 left
 T3 alone and met the bar with 1.5 ps to spare at SS.
 
+Trial 2 through the final stage
+-------------------------------
+
+The top was then built again from synthesis at commit 3adef88 with ``TOP_TILE_CLOCK_SPREAD = 18``,
+on run 012's tile, and taken through the final stage and sign-off. The stages before the ECO came
+out as run 012's, and the ECO put the same four buffers ahead of T4 to T7. On sign-off's
+extraction the clock report reads 25.0 ps at SS and 25.0 ps at FF, over the bar at both corners:
+
+==================  ==============  ==============
+tile pin            run 012, SS     trial 2, SS
+==================  ==============  ==============
+T0 to T3            389.0 to 400.4  389.1 to 400.2
+T4 to T7            374.8 to 382.2  406.4 to 414.2
+==================  ==============  ==============
+
+On the final wires a buffer adds 25 to 32 ps, and the west tiles did not move, so the east tiles
+overshoot. The earlier reading of 23.5 ps came from the ECO's own extraction before the final
+stage. Sign-off's checks passed as far as the run went (setup +27.8 ps at SS, hold +9.6 ps at FF,
+drop, routing, gatesim, clocks and the rest), and the run was stopped before its mutation run and
+DRC, since the layout misses the clock report's bar and is not adopted.
+
 Result
 ------
 
-Trial 2 meets the report's bars at both corners on the router's extraction, but it was not
-signed off: the step stays off by default, and the released layout is run 012's. The pending row
-``clock-top`` keeps run 012's figure. Adopting it needs ``TOP_TILE_CLOCK_SPREAD = 18`` in the flow,
-a new ECO and final stage and a whole sign-off run. The margin is thin, and a step that reads the
-same midway figure on sign-off's extraction as the report does would be the sounder form.
+Neither trial meets the bar on sign-off's extraction, so the step stays off by default and the
+released layout is run 012's. A delay of 12 to 20 ps is what the east tiles need: a smaller
+buffer, or a step that reads the midway arrival on the final extraction as the clock report does,
+is the next attempt.

@@ -11,5 +11,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 010,2026-12-25,pdm_top,gds,5.1,0.0,11.3,0,0,92010,11301.9,"M8 and M9 mesh of 2 um straps at 7.2 um on run 008's netlist; static drop 1.05% VDD and 1.16% VSS (sign-off ir), grid, routing and drc pass; SLVT/RVT 20.7/44.2%"
 011,2026-12-25,pdm_top,grt,9.9,,10.0,,,90069,,"planned clock trunk from the west pin with equal branches to the tiles, on run 008's placement; tile-pin skew 27.2 ps at SS, 95 ps more insertion delay and 12% more clock power than the tree builder's tree, which stays the default"
 012,2026-12-25,both,signoff,14.2,0.0,10.8,0,0,92010,11301.9,"make signoff from an empty build at eaa044a in 109 minutes: SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks), flat timing +14.2 ps setup SS and +10.8 ps hold FF; static drop 1.05/1.16%; every own check passes but the clock report's tile-pin skew (25.6 ps at SS against 25 ps)"
-014,2026-12-25,pdm_top,eco,19.9,0.0,9.9,0,0,,,"ECO step with delay buffers ahead of the early tile clock pins, two trials on run 012's routed top: tile-pin skew 31.0 ps (12 ps threshold) and 23.5 ps at SS (18 ps threshold, 21.8 ps at FF) on the router's extraction, against 25.6 ps; not signed off, off by default"
 013,2026-12-25,both,release,14.2,0.0,10.8,0,0,92010,11301.9,"release 1.0 at 8724da8 on run 012's databases: signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), every figure as recorded; not signed off, the clock report's tile-pin skew stays open"
+014,2026-12-25,pdm_top,signoff,27.8,0.0,9.6,0,0,91712,,"ECO step with a BUFx4 ahead of the early tile clock pins, two trials on run 012's routed top: tile-pin skew 31.0 ps (12 ps threshold) and, for 18 ps through the final stage, 25.0 ps at SS and FF on sign-off's extraction, against 25.6 ps and the bar of 25 ps; not adopted; sign-off stopped before mutants and drc"
