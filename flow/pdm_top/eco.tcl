@@ -39,25 +39,35 @@ remove_fillers
 global_route -start_incremental
 
 # TILE CLOCK PINS
-# Routing can leave the west tiles' clock pins up to 26 ps after the east tiles' at SS (run 012). A tile pin
-# that arrives more than TOP_TILE_CLOCK_SPREAD ps before the latest gets a delay buffer ahead of it, and the
-# repair below then answers for the paths that the later clock moves.
+# Routing leaves the west tiles' clock pins up to 26 ps after the east tiles' at SS (run 012), over the
+# clock report's bar of 25 ps. Each tile pin has a clock buffer of its own at its edge. A pin whose late
+# arrival at SS is more than TOP_TILE_CLOCK_SPREAD ps after the earliest gets that buffer in the SLVT flavour
+# of the same size: the cells share one layout, so no wire changes. On run 012's layout and sign-off's extraction
+# this took the four west tiles 9 to 21 ps earlier at SS (run 015). The repair below then answers for the
+# paths that the earlier clock moves.
 if {[info exists ::env(TOP_TILE_CLOCK_SPREAD)] && $::env(TOP_TILE_CLOCK_SPREAD) ne ""} {
   set tile_arrivals [dict create]
   foreach pin [get_pins u_tile*/clk] {
     dict set tile_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $tile_arrivals]]
-  set index 0
+  set earliest [tcl::mathfunc::min {*}[dict values $tile_arrivals]]
+  set swapped 0
   dict for {pin arrival} $tile_arrivals {
-    puts [format "tile clock pin %s at %.1f ps, %.1f ps before the latest" $pin $arrival [expr {$latest - $arrival}]]
-    if {$latest - $arrival <= $::env(TOP_TILE_CLOCK_SPREAD)} continue
-    insert_buffer -buffer_cell $::env(TOP_TILE_CLOCK_BUFFER) -load_pins [get_pins $pin] \
-      -buffer_name tile_clock_delay_$index -net_name tile_clock_delay_$index
-    incr index
+    set late [expr {$arrival - $earliest}]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver eq ""} { error "tile clock pin $pin has no driver" }
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    set loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]]
+    puts [format "tile clock pin %s at %.1f ps, %.1f ps after the earliest, driven by %s (%s, %d loads)" \
+      $pin $arrival $late [get_full_name $inst] $master $loads]
+    if {$late <= $::env(TOP_TILE_CLOCK_SPREAD)} continue
+    if {$loads != 1} { error "the clock buffer of $pin drives $loads pins, not the tile pin alone" }
+    if {![regsub {_R$} $master _SL faster]} continue
+    replace_cell [get_cells [get_full_name $inst]] [get_lib_cells $faster]
+    incr swapped
   }
-  estimate_parasitics -global_routing
-  puts "tile clock pins: $index delay buffers"
+  puts "tile clock pins: $swapped clock buffers in SLVT"
 }
 
 # Slews and loads with the test inputs free. Under case analysis their nets are left out, and the

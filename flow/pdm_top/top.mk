@@ -233,10 +233,9 @@ TOP_ECO := $(TOP_BUILD)/eco/$(TOP).odb
 TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_SETUP_MARGIN := 5
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# Delay buffers ahead of tile clock pins that arrive this many ps before the latest; empty leaves the tree
-# as it is (run 014)
-TOP_TILE_CLOCK_SPREAD ?=
-TOP_TILE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+# Tile clock pins that arrive this many ps after the earliest get their own clock buffer in SLVT; empty leaves the tree
+# as it is (runs 014 and 015)
+TOP_TILE_CLOCK_SPREAD ?= 12
 
 .PHONY: eco-top final-top signoff-top check-vt-top check-vt-top-bad-input
 eco-top: $(TOP_ECO)
@@ -252,7 +251,7 @@ $(TOP_ECO): $(TOP_BUILD)/eco.sha
 		TOP_DONT_USE='$(TOP_PNR_DONT_USE)' TOP_SIGNAL_LAYERS=M2-M7 TOP_CLOCK_LAYERS=M4-M7 \
 		TOP_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		TOP_FILL_CELLS='$(TOP_FILL_CELLS)' TOP_THREADS=$(TOP_DETAIL_THREADS) \
-		TOP_TILE_CLOCK_SPREAD='$(TOP_TILE_CLOCK_SPREAD)' TOP_TILE_CLOCK_BUFFER=$(TOP_TILE_CLOCK_BUFFER) \
+		TOP_TILE_CLOCK_SPREAD='$(TOP_TILE_CLOCK_SPREAD)' \
 		taskset -c $(TOP_DETAIL_CPUS) $(PNR_BATCH) $(TOP_FLOW)/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
 	@grep -A2 -E '^(before|after)' $(@D)/eco.log
