@@ -8,10 +8,9 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-Both levels pass the sign-off command's every check on the final layout (run 012), and so does
-every check of the project's own but the clock report, whose spread at the tile clock pins is
-25.6 ps at SS against its bar of 25 ps. The macro is therefore not signed off, as listed under
-Open below. Release 1.0 is built from that layout.
+Both levels pass the sign-off command's every check on the final layout, and so does every
+check of the project's own, from one ``make signoff`` run on a clean checkout (run 015). Release
+1.1 is built from that layout.
 
 Outline
 -------
@@ -34,7 +33,7 @@ Pins
 ----
 
 Signal pins are 24 nm wide and sit on the die edge. The table below and the supply table under
-Power are written by ``scripts/pin_table.py`` from the final DEF of run 012
+Power are written by ``scripts/pin_table.py`` from the final DEF of run 015
 (``python3 scripts/pin_table.py build/pdm_top/final/pdm_top.def``, with ``--supply`` for the
 second). Positions run along the edge, x on the south and north edges and y on the west edge.
 
@@ -86,24 +85,26 @@ port      func              shift           setup uncertainty  hold uncertainty
 In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
 
 The arrivals below are counted from the clock pins and taken midway between the early and the
-late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 012).
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 015).
 The tiles' own insertion delay, from their clock pin to their registers, adds 182 ps at SS and
-93 ps at FF (the tile's sign-off, run 012), so the tiles' registers land with the centre's.
+93 ps at FF (the tile's sign-off, run 015), so the tiles' registers land with the centre's.
 
 ==========================  ================  ================
 pins                        SS (ps)           FF (ps)
 ==========================  ================  ================
-``clk`` registers (6,255)   554.3 to 584.0    306.4 to 335.1
-``clk`` port registers      560.8 to 581.4    310.8 to 334.7
-tile clock pins (8)         374.8 to 400.4    218.7 to 234.8
+``clk`` registers (6,255)   554.3 to 584.0    306.5 to 335.1
+``clk`` port registers      560.8 to 581.5    310.8 to 334.7
+tile clock pins (8)         374.8 to 388.7    214.3 to 226.2
 SRAM clock pins (8 SRAMs)   440.5 to 622.6    254.9 to 345.5
 ``hclk`` registers (184)    349.0 to 361.3    196.0 to 205.4
 ==========================  ================  ================
 
-The spread at the port registers is 14.3 ps at SS and 13.5 ps at FF from their mean, against
-47 ps, and the worst slew at a register's clock pin 38.3 ps at SS. The clock network draws
-3.84 mW at SS and 6.40 mW at FF. Sign-off read 567 ps of latency, 29.6 ps of clock skew, 28.0 ps of
-clock slew and 14.4 ps of skew at the port registers (run 012).
+The tile clock pins spread over 13.9 ps at SS and 11.9 ps at FF, against 25 ps; the buffers
+that drive the four west tiles' pins are SLVT, which brings those pins level with the east
+tiles'. The spread at the port registers is 14.4 ps at SS and 13.5 ps at FF from their mean,
+against 47 ps, and the worst slew at a register's clock pin 38.3 ps at SS. The clock network
+draws 3.84 mW at SS and 6.41 mW at FF. Sign-off read 567 ps of latency, 29.6 ps of clock skew,
+28.0 ps of clock slew and 14.4 ps of skew at the port registers (run 015).
 
 Port budgets
 ------------
@@ -187,7 +188,7 @@ Power
 ``VDD`` and ``VSS`` are pins on the M9 straps of the macro's mesh, which run north to south over
 the height of the die in pairs of one ``VSS`` and one ``VDD`` strap, 1 um apart. Below them the
 M8 straps of both rails run east to west at the same width, spacing and pitch. The table is
-written by ``scripts/pin_table.py --supply`` from the final DEF of run 012.
+written by ``scripts/pin_table.py --supply`` from the final DEF of run 015.
 
 ===  =====  ======  ==========  ==========  =================  =============
 net  layer  straps  width (um)  pitch (um)  x of centres (um)  y (um)
@@ -198,7 +199,7 @@ VSS  M9     79      2.00        7.2         5.35 to 566.95     1.34 to 95.32
 
 The supply is 0.7 V at TT, 0.63 V at SS and 0.77 V at FF, the kit's corners. The macro's power
 at the sustained workload, its share in the tiles and SRAMs and the drop are given in the
-README's table of results (run 012). Each tile counts with the power of its own run and each
+README's table of results (run 015). Each tile counts with the power of its own run and each
 SRAM with the assumed 2 mW.
 
 Supply model
@@ -220,7 +221,7 @@ Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid
 rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
 rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
 2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
-final layout (run 012) sign-off reads:
+final layout (run 015) sign-off reads:
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``
@@ -254,10 +255,10 @@ chains     clock   flops each    polarity             path
 =========  ======  ============  ===================  ===============================
 
 Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
-location after placement, so their lengths and polarity belong to one layout (run 012), and
+location after placement, so their lengths and polarity belong to one layout (run 015), and
 the scan check reads them again from every build. The longest chain takes 894 shift cycles, 4.47 us
 at 200 MHz. ``make scan-shift-top`` shifted all 48 chains of the final netlist in 958 cycles
-with no failure (run 012). Capture uses the same clocks with ``scan_en`` at 0. No separate
+with no failure (run 015). Capture uses the same clocks with ``scan_en`` at 0. No separate
 capture mode is constrained, and no test patterns or fault coverage were produced.
 
 Views
@@ -306,24 +307,21 @@ replaces them:
 * The feed of the supply is assumed, as the Supply model above describes.
 * The power figure comes from activity without cell delays, so glitch power is left out.
 * Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
-  tile copy's own parasitics, confirmed the result with +14.2 ps of setup at SS in ``func`` and
-  +10.8 ps of hold at FF in both modes (run 012).
+  tile copy's own parasitics, confirmed the result with +14.1 ps of setup at SS in ``func`` and
+  +10.8 ps of hold at FF in both modes (run 015).
 
 The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
-traced metal to the cells' pins without extracting devices (run 012).
+traced metal to the cells' pins without extracting devices (run 015).
 
 Open
 ----
 
-* The spread at the tile clock pins is 25.6 ps at SS, over the clock report's bar of 25 ps
-  (run 012). The west tiles' pins arrive about 20 ps after the east tiles'. Sign-off's clock,
-  port-skew and slack checks and flat timing pass on the same layout.
 * The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
   which lost on insertion delay, clock power and tile-pin skew (run 011).
-* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,244 markers in 15 rules
-  that stock blocks break too, which sign-off does not judge (run 012).
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,246 markers in 15 rules
+  that stock blocks break too, which sign-off does not judge (run 015).
 * The proof of the final netlist against the RTL left 1,071 of 24,328 compare points, in the
-  aligner's products among others, resting on 20,000 random cycles (run 012).
+  aligner's products among others, resting on 20,000 random cycles (run 015).
 * Two mutants of the top and three of the tile survive sign-off's draw. One is proved
   equivalent under the minimum reset, one is shown unable to act by a sweep, and the tile's
   three drop a reset mask on ``test_mode`` that the top already applies.

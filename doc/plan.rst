@@ -507,22 +507,29 @@ came out late, so every other group had to be padded up to them. The tree builde
 
 ``make clock-report-top`` measures the final tree at SS and FF, midway between the early and the
 late clock. Its bars are 25 ps of skew at the tile clock pins, 5% of the period between any port
-register and their mean arrival, and 60 ps of slew at any register's clock pin. On the final
-layout of run 012 with sign-off's parasitics it read:
+register and their mean arrival, and 60 ps of slew at any register's clock pin.
+
+Routing left the four west tiles' clock pins about 20 ps after the east tiles' at SS, which the
+tree builder's skew bound on estimated wires does not foresee: 25.6 ps of spread in run 012.
+Each tile pin is driven by a clock buffer of its own. In the top's ECO, a pin more than 12 ps
+after the earliest gets that buffer in the SLVT flavour of the same size, which shares the RVT
+cell's layout, so no wire changes (``TOP_TILE_CLOCK_SPREAD``). Delay buffers ahead of the early
+pins were tried first and overshot on the final wires (run 014). On the final layout of run 015
+with sign-off's parasitics the clock report read:
 
 ==========================================  ==========  ==========
 figure                                      SS          FF
 ==========================================  ==========  ==========
 ``clk`` registers, mean                     567.1 ps    321.2 ps
-tile clock pins, mean                       387.2 ps    224.6 ps
-skew at the tile clock pins                 25.6 ps     16.1 ps
-skew at the port registers                  14.3 ps     13.5 ps
+tile clock pins, mean                       380.8 ps    222.1 ps
+skew at the tile clock pins                 13.9 ps     11.9 ps
+skew at the port registers                  14.4 ps     13.5 ps
 worst slew at a register's clock pin        38.3 ps     23.6 ps
-clock power                                 3.84 mW     6.40 mW
+clock power                                 3.84 mW     6.41 mW
 ==========================================  ==========  ==========
 
-The skew at the tile clock pins misses its bar at SS: the west tiles' pins arrive about 20 ps
-after the east tiles'. On run 008's layout, before the mesh of M8 and M9 changed, it was 11.9 ps.
+On run 012's layout, without the SLVT buffers, the same report read 25.6 ps at SS and 16.1 ps at
+FF.
 
 Power grid
 ----------
@@ -543,7 +550,7 @@ x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. Sign-off and the 
 notes use the same points. The chip's grid must feed each rail in both rows, with a group at
 least every 86.4 um along x in each row, on straps of that rail (``VDD`` straps are centred at
 x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). On the final layout of
-run 012 sign-off reads 1.69% on ``VDD`` and 1.75% on ``VSS`` with that sparser feed
+run 015 sign-off reads 1.69% on ``VDD`` and 1.75% on ``VSS`` with that sparser feed
 (``signoff/pdm_top_sparse_feed.toml``), against 1.05% and 1.16% with every group.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)

@@ -85,6 +85,11 @@ mutants left alive                  100, 106, 109       11, 96
 DRC ran the kit's deck on 116 of the top's 580 windows as sign-off draws them and left 107,246
 markers in 15 rules that stock blocks break too, which sign-off does not judge.
 
+With the least feed that the specification allows, every second feed group of each row
+(``signoff/pdm_top_sparse_feed.toml``, ``--only ir``, run in the same build at commit 637abe9,
+where only records had changed), sign-off reads 1.69% on VDD and 1.75% on VSS, as on run 012's
+layout.
+
 Own checks
 ----------
 
