@@ -14,3 +14,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 013,2026-12-25,both,release,14.2,0.0,10.8,0,0,92010,11301.9,"release 1.0 at 8724da8 on run 012's databases: signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), every figure as recorded; not signed off, the clock report's tile-pin skew stays open"
 014,2026-12-25,pdm_top,signoff,27.8,0.0,9.6,0,0,91712,,"ECO step with a BUFx4 ahead of the early tile clock pins, two trials on run 012's routed top: tile-pin skew 31.0 ps (12 ps threshold) and, for 18 ps through the final stage, 25.0 ps at SS and FF on sign-off's extraction, against 25.6 ps and the bar of 25 ps; not adopted; sign-off stopped before mutants and drc"
 015,2026-12-25,both,signoff,14.1,0.0,10.8,0,0,92067,11306.2,"make signoff from an empty build at f7bebd9 in 112 minutes: the top's ECO puts the four west tiles' own clock buffers in SLVT; tile-pin skew 13.9 ps at SS and 11.9 ps at FF (bar 25 ps); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) and every own check passes: MAKE SIGNOFF PASSED"
+016,2026-12-25,both,release,14.1,0.0,10.8,0,0,92067,11306.2,"release 1.1 at 637abe9 on run 015's databases: signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), every figure as recorded; pending list empty, signed off"
