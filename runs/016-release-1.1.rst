@@ -20,6 +20,14 @@ level                   verdict                                     time
 ``pdm_top``             SIGNOFF PASS, 30 checks, 4 not applicable   52 min
 ======================  ==========================================  ==========
 
+Excerpts of each run's output, the record check and the verdict::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 A release run counts no extra bench and compares the figures with ``runs/signoff.csv``, which
 run 015 wrote: 16 of 16 figures of the tile and 18 of 18 of the top pass the record check. Every
 figure of the release runs equals run 015's (``runs/015-make-signoff.rst``): top setup +14.1 ps
