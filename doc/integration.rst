@@ -324,6 +324,8 @@ Open
   aligner's products among others, resting on 20,000 random cycles (run 015).
 * Two mutants of the top and three of the tile survive sign-off's draw. One is proved
   equivalent under the minimum reset, one is shown unable to act by a sweep, and the tile's
-  three drop a reset mask on ``test_mode`` that the top already applies.
+  three drop the tile's mask of its registered reset by ``test_mode``. They act only while that
+  register is low with ``test_mode`` high, for one cycle when ``test_mode`` rises during a reset or
+  after a scan shift leaves it low; no test or proof covers them.
 * The functional SDC cuts setup from the ``scan_in`` ports to the tiles' ``scan_in`` pins, which
   rests on ``scan_en`` being 0 in operation.
