@@ -1,5 +1,5 @@
 Tile clock pins in SLVT, and make signoff from an empty build
-============================================================
+=============================================================
 
 Run 012 missed one own check: the clock report read 25.6 ps of spread at the tile clock pins at
 SS, against its bar of 25 ps. Each tile clock pin is driven by a clock buffer of its own, which
