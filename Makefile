@@ -496,6 +496,7 @@ include scripts/views.mk
 include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
 include scripts/formal.mk
+include eco/eco.mk
 
 # ==============================================================================
 # CI
