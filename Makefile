@@ -384,6 +384,25 @@ clean-tile:
 
 # TOP LEVEL
 include flow/pdm_top/top.mk
+
+# RELEASE UNDER CHECK
+# The own checks, the views and make signoff judge release 1.2, the top with the ECO of eco/. RELEASE=1.1 names
+# the frozen top's own layout, which the ECO starts from.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+CHECKED_TOP_BUILD := $(TOP_BUILD)
+CHECKED_TOP_CONFIG := $(TOP)
+CHECKED_TOP_TARGET := final-top
+else ifeq ($(RELEASE),1.2)
+CHECKED_TOP_BUILD := build/pdm_top_eco
+CHECKED_TOP_CONFIG := pdm_top_eco
+CHECKED_TOP_TARGET := eco-final
+else
+$(error RELEASE is '$(RELEASE)', 1.1 or 1.2 expected)
+endif
+CHECKED_TOP_DEF := $(CHECKED_TOP_BUILD)/final/$(TOP).def
+CHECKED_TOP_ODB := $(CHECKED_TOP_BUILD)/final/$(TOP).odb
+CHECKED_TOP_SIGNOFF := build/signoff/$(CHECKED_TOP_CONFIG)
 include scripts/booth_equiv.mk
 
 # ==============================================================================
@@ -426,15 +445,15 @@ four-state-netlist: $(TOP_NETLIST) $(CELL_MODELS_STAMP)
 	@$(call four_state,$(TILE_RTL) $(TOP_NETLIST),$(cell_models),$(FOUR_STATE_BUILD)/netlist.log)
 
 # The final netlists of both levels, the routed tile's in all eight copies.
-FOUR_STATE_FINAL = rtl/pdm_pkg.sv $(dir $(TILE_FINAL_DEF))$(TILE).v $(dir $(TOP_FINAL_DEF))$(TOP).v
+FOUR_STATE_FINAL = rtl/pdm_pkg.sv $(dir $(TILE_FINAL_DEF))$(TILE).v $(dir $(CHECKED_TOP_DEF))$(TOP).v
 
-four-state-final: $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
+four-state-final: $(CHECKED_TOP_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
 	@$(call four_state,$(FOUR_STATE_FINAL),$(cell_models),$(FOUR_STATE_BUILD)/final.log)
 
 # The check must refuse the final top with one SRAM clocked behind a clock gate, and for that reason.
-four-state-final-bad-input: $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
+four-state-final-bad-input: $(CHECKED_TOP_DEF) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
 	@mkdir -p $(FOUR_STATE_BUILD)/gated_sram
-	@$(PYTHON) tests/cases/gate_sram_clock.py $(dir $(TOP_FINAL_DEF))$(TOP).v $(FOUR_STATE_BUILD)/gated_sram/$(TOP).v
+	@$(PYTHON) tests/cases/gate_sram_clock.py $(dir $(CHECKED_TOP_DEF))$(TOP).v $(FOUR_STATE_BUILD)/gated_sram/$(TOP).v
 	@if ($(call four_state,$(filter-out %/$(TOP).v,$(FOUR_STATE_FINAL)) $(FOUR_STATE_BUILD)/gated_sram/$(TOP).v,$(cell_models),$(FOUR_STATE_BUILD)/gated_sram/sim.log)) \
 		> $(FOUR_STATE_BUILD)/gated_sram.log; then cat $(FOUR_STATE_BUILD)/gated_sram.log; echo "the check passed a gated SRAM clock"; exit 1; fi
 	@grep -m 1 -F 'FAIL out_valid unknown' $(FOUR_STATE_BUILD)/gated_sram.log \

@@ -2,10 +2,10 @@
 # Insertion delay, skew, clock slew and clock power of a top database at SS and FF, each corner in a session
 # of its own. CLOCK_REPORT_PARASITICS_<corner> names a SPEF, or "placement" or "global_route" for the timer's
 # own estimate on the database.
-CLOCK_REPORT_ODB ?= $(TOP_BUILD)/final/$(TOP).odb
+CLOCK_REPORT_ODB ?= $(CHECKED_TOP_ODB)
 CLOCK_REPORT_SDC ?= $(TOP_SDC)
-CLOCK_REPORT_PARASITICS_SS ?= build/signoff/$(TOP)/parasitics/SS.spef
-CLOCK_REPORT_PARASITICS_FF ?= build/signoff/$(TOP)/parasitics/FF.spef
+CLOCK_REPORT_PARASITICS_SS ?= $(CHECKED_TOP_SIGNOFF)/parasitics/SS.spef
+CLOCK_REPORT_PARASITICS_FF ?= $(CHECKED_TOP_SIGNOFF)/parasitics/FF.spef
 CLOCK_REPORT_DIR ?= build/own-checks/clock-report
 CLOCK_REPORT_CORNERS ?= SS FF
 

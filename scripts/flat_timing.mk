@@ -4,7 +4,7 @@
 FLAT_BUILD := build/own-checks/flat-timing
 FLAT_RUN ?= macro
 FLAT_DESIGN ?= $(TOP)
-FLAT_TOP_DIR ?= build/signoff/$(TOP)
+FLAT_TOP_DIR ?= $(CHECKED_TOP_SIGNOFF)
 FLAT_TILE_DIR ?= build/signoff/$(TILE)
 FLAT_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_DIR)/layout/final.v

@@ -3,7 +3,7 @@
 # tiles included. All eight tiles run the routed tile netlist, and the SRAMs run their model. The file
 # uses the cell models of the OWN CHECKS section, so it is included after that section.
 SCAN_TOP_BUILD := $(CHECKS_BUILD)/scan-shift-top
-SCAN_TOP_NETLIST := $(dir $(TOP_FINAL_DEF))$(TOP).v
+SCAN_TOP_NETLIST := $(dir $(CHECKED_TOP_DEF))$(TOP).v
 SCAN_TOP_TILE_NETLIST := $(dir $(TILE_FINAL_DEF))$(TILE).v
 SCAN_TOP_LOG := $(TOP_BUILD)/place/flow.log
 SCAN_TOP_TILE_LOG := $(dir $(TILE_PLACED))flow.log
@@ -19,7 +19,7 @@ scan_shift_top = mkdir -p $(2); $(PYTHON) scripts/scan_chains.py --netlist $(1) 
 		tests/scan_shift_top_tb.sv,$(cell_models),$(2)/chains.args,$(2)/sim.log); \
 	shift=$$?; grep -E '^(FAIL|chain|scan-shift)' $(2)/sim.log || tail -20 $(2)/sim.log; [ $$trace = 0 ] && [ $$shift = 0 ]
 
-$(SCAN_TOP_NETLIST): $(TOP_FINAL_DEF)
+$(SCAN_TOP_NETLIST): $(CHECKED_TOP_DEF)
 
 scan-shift-top: $(SCAN_TOP_NETLIST) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
 	@$(call scan_shift_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_BUILD)/top)

@@ -13,7 +13,7 @@ VIEWS_SRAM := fakeregfile_128x64
 
 VIEWS_TOP := $(VIEWS_BUILD)/$(TOP)
 VIEWS_TILE := $(VIEWS_BUILD)/$(TILE)
-VIEWS_TOP_FINAL := $(dir $(TOP_FINAL_DEF))
+VIEWS_TOP_FINAL := $(dir $(CHECKED_TOP_DEF))
 VIEWS_TILE_FINAL := $(dir $(TILE_FINAL_DEF))
 VIEWS_TILE_ABSTRACT := $(TILE_BUILD)/abstract
 
@@ -33,13 +33,13 @@ VIEWS_TILE_FILES := $(addprefix $(VIEWS_TILE)/$(TILE),.lef .v _func.sdc _shift.s
 VIEWS_TILE_SOURCES := $(TILE_FINAL_DEF) $(VIEWS_TILE_FINAL)$(TILE).v $(VIEWS_TILE_ABSTRACT)/$(TILE).lef \
 	$(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_TILE_ABSTRACT)/$(TILE)_$(views_abstract_$(corner)),.lib .spef)) \
 	$(TILE_SDC) $(TILE_SHIFT_SDC)
-VIEWS_TOP_SOURCES := $(TOP_FINAL) $(TOP_FINAL_DEF) $(VIEWS_TOP_FINAL)$(TOP).gds $(VIEWS_TOP_FINAL)$(TOP).v \
+VIEWS_TOP_SOURCES := $(CHECKED_TOP_ODB) $(CHECKED_TOP_DEF) $(VIEWS_TOP_FINAL)$(TOP).gds $(VIEWS_TOP_FINAL)$(TOP).v \
 	$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SRAM_LIB)
 
 # Parasitics of the top's views: sign-off's SPEF of each corner (signoff), or the router's own extraction of
 # the final layout (flow). Sign-off's is the default because the integration is timed against it.
 VIEWS_PARASITICS ?= signoff
-VIEWS_SIGNOFF_SPEF_DIR := build/signoff/$(TOP)/parasitics
+VIEWS_SIGNOFF_SPEF_DIR := $(CHECKED_TOP_SIGNOFF)/parasitics
 VIEWS_SIGNOFF_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_SPEF_DIR)/$(corner).spef)
 VIEWS_UNANNOTATED_LIMIT := 10
 ifeq ($(filter signoff flow,$(VIEWS_PARASITICS)),)
@@ -66,15 +66,15 @@ $(VIEWS_BUILD)/tile.sha: FORCE
 
 # Sign-off's SPEF is never replaced by the extraction when it is missing or older than the final layout.
 $(VIEWS_BUILD)/top.sha: FORCE
-	$(call views_require,$(TOP_FINAL_DEF),final-top)
+	$(call views_require,$(CHECKED_TOP_DEF),$(CHECKED_TOP_TARGET))
 ifeq ($(VIEWS_PARASITICS),signoff)
 	@for file in $(VIEWS_SIGNOFF_SPEFS); do \
-		test -s $$file || { echo "views: sign-off's SPEF $$file is missing; run the top's sign-off into build/signoff/$(TOP) first," \
+		test -s $$file || { echo "views: sign-off's SPEF $$file is missing; run the top's sign-off into $(CHECKED_TOP_SIGNOFF) first," \
 			"or write the views on the router's extraction with VIEWS_PARASITICS=flow"; exit 1; }; \
-		test $$file -nt $(TOP_FINAL_DEF) || { echo "views: sign-off's SPEF $$file is older than $(TOP_FINAL_DEF)," \
+		test $$file -nt $(CHECKED_TOP_DEF) || { echo "views: sign-off's SPEF $$file is older than $(CHECKED_TOP_DEF)," \
 			"so it was extracted from an earlier layout; run the top's sign-off again"; exit 1; }; done
 endif
-	$(call views_require,$(VIEWS_TOP_SOURCES),final-top)
+	$(call views_require,$(VIEWS_TOP_SOURCES),$(CHECKED_TOP_TARGET))
 	$(call stamp,$(VIEWS_TOP_SOURCES) scripts/write_views.tcl scripts/write_views.py tools/tools.mk,\
 		$(VIEWS_CORNERS) $(VIEWS_SRAM) $(VIEWS_PARASITICS) $(VIEWS_UNANNOTATED_LIMIT))
 
@@ -121,7 +121,7 @@ VIEWS_ESTIMATE := /* Estimate: paths through the SRAMs ($(VIEWS_SRAM)) rest on t
 $(VIEWS_TOP_SDC): $(VIEWS_BUILD)/top.sha
 	mkdir -p $(@D) && grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
-views_write = VIEWS_LIBERTY='$(views_cells_$*) $(TOP_SRAM_LIB) $(VIEWS_TILE)/$(TILE)_$*.lib' VIEWS_ODB=$(TOP_FINAL) \
+views_write = VIEWS_LIBERTY='$(views_cells_$*) $(TOP_SRAM_LIB) $(VIEWS_TILE)/$(TILE)_$*.lib' VIEWS_ODB=$(CHECKED_TOP_ODB) \
 		VIEWS_SDC=$(VIEWS_TOP_SDC) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl \
 		VIEWS_RCX=$(TOP_RCX) VIEWS_SPEF=$(VIEWS_TOP)/$(TOP)_$*.spef VIEWS_UNANNOTATED_LIMIT=$(VIEWS_UNANNOTATED_LIMIT) \
 		VIEWS_ANNOTATION=$(VIEWS_TOP)/$*_unannotated.txt VIEWS_LEF=$(if $(filter SS,$*),$(VIEWS_TOP)/$(TOP).abstract.lef) \
@@ -151,7 +151,7 @@ views_parasitics_signoff := Parasitics: $(TOP)_SS.spef, _TT.spef and _FF.spef ar
 	from $(VIEWS_SIGNOFF_SPEF_DIR), and $(TOP)_SS.lib, _TT.lib and _FF.lib were timed on them.
 views_same_spef := The three files are the same, since sign-off extracts one RC corner.
 views_parasitics_flow := Parasitics: $(TOP)_SS.spef, _TT.spef and _FF.spef are the router's own extraction of \
-	$(TOP_FINAL), and $(TOP)_SS.lib, _TT.lib and _FF.lib were timed on them. They are not sign-off's parasitics.
+	$(CHECKED_TOP_ODB), and $(TOP)_SS.lib, _TT.lib and _FF.lib were timed on them. They are not sign-off's parasitics.
 views_parasitics_tile := Inside the models of $(TOP), every tile is timed by the model of $(TILE) at the same corner. \
 	$(TILE)_SS.lib, _TT.lib and _FF.lib and $(TILE)_SS.spef, _TT.spef and _FF.spef come from the tile's \
 	abstract and rest on the router's extraction of $(TILE_FINAL), not on sign-off's.
@@ -223,7 +223,7 @@ $(VIEWS_CHECK)/derates_model.sdc: $(VIEWS_CHECK)/derates_flat.sdc
 	grep -v '\[' $< > $@
 
 $(VIEWS_CHECK)/wrapper.v: $(VIEWS_BUILD)/top.sha scripts/check_views.py
-	mkdir -p $(@D) && $(VIEWS_CHECK_PY) wrapper --def $(TOP_FINAL_DEF) --macro $(TOP) --output $@
+	mkdir -p $(@D) && $(VIEWS_CHECK_PY) wrapper --def $(CHECKED_TOP_DEF) --macro $(TOP) --output $@
 
 $(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(VIEWS_FLAT)/flat_$(corner).txt: $(call views_flat_files,$(corner))))
 
@@ -244,7 +244,7 @@ views_compare = $(VIEWS_CHECK_PY) timing --flat $(VIEWS_FLAT)/flat_$(1).txt --mo
 
 check-views: views $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_FLAT)/flat_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt)
 	@status=0; \
-	$(VIEWS_CHECK_PY) lef --lef $(VIEWS_TOP)/$(TOP).lef --def $(TOP_FINAL_DEF) $(VIEWS_LEF_CHECK_top) || status=1; \
+	$(VIEWS_CHECK_PY) lef --lef $(VIEWS_TOP)/$(TOP).lef --def $(CHECKED_TOP_DEF) $(VIEWS_LEF_CHECK_top) || status=1; \
 	$(VIEWS_CHECK_PY) lef --lef $(VIEWS_TILE)/$(TILE).lef --def $(TILE_FINAL_DEF) $(VIEWS_LEF_CHECK_tile) || status=1; \
 	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_compare,$(corner),$(VIEWS_CHECK)/model_$(corner).txt) || status=1;) \
 	exit $$status
@@ -258,7 +258,7 @@ VIEWS_AGAIN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VIEW
 check-views-bad-input: views $(VIEWS_FLAT)/flat_FF.txt $(VIEWS_CHECK)/wrapper.v $(VIEWS_CHECK)/derates_model.sdc
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@$(PYTHON) tests/cases/move_lef_pin.py --lef $(VIEWS_TOP)/$(TOP).lef --pin out_valid --output $(VIEWS_BAD)/$(TOP).lef
-	@if $(VIEWS_CHECK_PY) lef --lef $(VIEWS_BAD)/$(TOP).lef --def $(TOP_FINAL_DEF) $(VIEWS_LEF_CHECK_top) > $(VIEWS_BAD)/lef.log 2>&1; then \
+	@if $(VIEWS_CHECK_PY) lef --lef $(VIEWS_BAD)/$(TOP).lef --def $(CHECKED_TOP_DEF) $(VIEWS_LEF_CHECK_top) > $(VIEWS_BAD)/lef.log 2>&1; then \
 		cat $(VIEWS_BAD)/lef.log; echo "the check passed a LEF with out_valid on the wrong edge"; exit 1; fi
 	@grep -F "FAIL pins/side: out_valid on the south edge in the LEF, north edge in the DEF" $(VIEWS_BAD)/lef.log \
 		&& [ $$(grep -c '^FAIL' $(VIEWS_BAD)/lef.log) = 1 ] \
@@ -296,6 +296,6 @@ vt-report:
 	@mkdir -p $(VIEWS_BUILD)
 	@status=0; \
 	$(VIEWS_VT) --def $(TILE_FINAL_DEF) --design $(TILE) --report $(VIEWS_BUILD)/vt_mix_$(TILE).txt > /dev/null || status=1; \
-	$(VIEWS_VT) --def $(TOP_FINAL_DEF) --design $(TOP) --macro $(TILE) --macro $(VIEWS_SRAM) \
+	$(VIEWS_VT) --def $(CHECKED_TOP_DEF) --design $(TOP) --macro $(TILE) --macro $(VIEWS_SRAM) \
 		--report $(VIEWS_BUILD)/vt_mix_$(TOP).txt > /dev/null || status=1; \
 	cat $(VIEWS_BUILD)/vt_mix_$(TILE).txt $(VIEWS_BUILD)/vt_mix_$(TOP).txt; exit $$status

@@ -280,19 +280,19 @@ $(TOP_FINAL_DEF): $(TOP_BUILD)/final.sha
 	cp $(TOP_RESULTS)/6_final.def $@
 
 # VT MIX
-# Shares of SLVT and RVT among the logic cells of the final top, with the tiles and SRAMs left out.
+# Shares of SLVT and RVT among the logic cells of the final top under check (RELEASE), with the tiles and SRAMs left out.
 TOP_VT_CHECK := $(PYTHON) scripts/vt_mix.py --max-slvt 25 --min-rvt 35 --macro $(TILE) --macro fakeregfile_128x64
 
-check-vt-top: $(TOP_FINAL_DEF)
-	$(TOP_VT_CHECK) --def $(TOP_FINAL_DEF)
+check-vt-top: $(CHECKED_TOP_DEF)
+	$(TOP_VT_CHECK) --def $(CHECKED_TOP_DEF)
 
 # The check must refuse a top whose RVT cells are all SLVT, and for that reason.
-check-vt-top-bad-input: $(TOP_FINAL_DEF)
-	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TOP_FINAL_DEF) > $(TOP_BUILD)/final/vt_bad_input.def
-	@if $(TOP_VT_CHECK) --def $(TOP_BUILD)/final/vt_bad_input.def > $(TOP_BUILD)/final/vt_bad_input.log 2>&1; then \
-		cat $(TOP_BUILD)/final/vt_bad_input.log; echo "the check passed a top with no RVT cells"; exit 1; fi
-	@grep -F "FAIL slvt" $(TOP_BUILD)/final/vt_bad_input.log && grep -F "FAIL rvt" $(TOP_BUILD)/final/vt_bad_input.log \
-		|| { cat $(TOP_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
+check-vt-top-bad-input: $(CHECKED_TOP_DEF)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECKED_TOP_DEF) > $(CHECKED_TOP_BUILD)/final/vt_bad_input.def
+	@if $(TOP_VT_CHECK) --def $(CHECKED_TOP_BUILD)/final/vt_bad_input.def > $(CHECKED_TOP_BUILD)/final/vt_bad_input.log 2>&1; then \
+		cat $(CHECKED_TOP_BUILD)/final/vt_bad_input.log; echo "the check passed a top with no RVT cells"; exit 1; fi
+	@grep -F "FAIL slvt" $(CHECKED_TOP_BUILD)/final/vt_bad_input.log && grep -F "FAIL rvt" $(CHECKED_TOP_BUILD)/final/vt_bad_input.log \
+		|| { cat $(CHECKED_TOP_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
 # SIGN-OFF
@@ -345,16 +345,16 @@ clean-top:
 # README PICTURE
 # A small picture of the final top for the README, committed as doc/images/pdm_top.png.
 .PHONY: picture-top
-picture-top: $(TOP_FINAL_DEF)
+picture-top: $(CHECKED_TOP_DEF)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(TOP_FINAL_DEF) TOP_IMAGE=doc/images/pdm_top.png \
+	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(CHECKED_TOP_DEF) TOP_IMAGE=doc/images/pdm_top.png \
 		TOP_RESOLUTION=0.5 openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
 
 # DROP MAP
 # Pictures of the static drop of both rails from the last sign-off run, 0 to 3% from blue to red:
 # $(call drop_maps,STEM). A run record keeps its own copies under runs/images.
-drop_maps = for net in VDD VSS; do $(PYTHON) scripts/drop_map.py --voltage build/signoff/$(TOP)/ir/$$net.voltage.csv \
+drop_maps = for net in VDD VSS; do $(PYTHON) scripts/drop_map.py --voltage $(CHECKED_TOP_SIGNOFF)/ir/$$net.voltage.csv \
 	$$(test $$net = VSS && echo --ground) --die $(TOP_DIE) --output $(1)_$$net.png || exit 1; done
 
 .PHONY: drop-map-top
