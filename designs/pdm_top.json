@@ -74,7 +74,8 @@
       "+test=reset_traffic",
       "+test=loop",
       "+test=retarder",
-      "+test=shift_limit"
+      "+test=shift_limit",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },
