@@ -49,7 +49,7 @@ port                   width     dir  function
 ``clk``                1         in   compute clock
 ``rst_n``              1         in   registered compute reset from the top, active low
 ``scan_en``            1         in   scan shift enable
-``test_mode``          1         in   test mode
+``test_mode``          1         in   test mode, masks ``rst_n``
 ``scan_in``            5         in   scan chain inputs
 ``scan_out``           5         out  scan chain outputs
 ``tile_index``         3         in   position ``k``, tied at the top
@@ -166,6 +166,10 @@ event                                  outcome
 ``hresetn`` during a transfer          the bank is held, so the compute side applies either
                                        nothing or the whole bank; then the forced transfer
 both together                          as after power-up
+``test_mode`` rising during ``rst_n``  the reset ends at the next edge at both levels, with
+                                       the outputs that the Clarence-PDM specification gives
+                                       under Resets; a compute reset with ``test_mode`` low
+                                       must follow
 an access in the first ``hclk`` cycle  taken and completed
 after ``hresetn`` rises
 =====================================  =================================================

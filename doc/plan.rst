@@ -396,6 +396,27 @@ No port accepts a transfer while the logic behind it is in reset. During a compu
 ``in_valid`` is ignored and ``out_valid`` is low. During a fabric reset the slave accepts no
 transfer, and ``hreadyout`` is high.
 
+``test_mode`` masks the compute reset at both levels, at the top behind the synchronizer and
+before the register that drives the tiles, and in each tile behind that register. If ``test_mode``
+rises during a compute reset, the reset therefore ends at every level at the next edge, and
+each level keeps what the edges before had cleared. We count as edge 1 the first edge that
+samples ``rst_n`` low. With every input word valid, the outputs show the following:
+
+=========================  ===========  ==========  ===========================================
+``test_mode`` rises        top reset    tile reset  ``out_valid`` after edge 3
+=========================  ===========  ==========  ===========================================
+before edge 3              none         none        as without the reset
+between edges 3 and 4      edge 3       none        high at edges 4 to 8 with the five words
+                                                    that the tiles hold, low at edges 9 to 15
+after edge 4               from edge 3  edge 4      low at edges 4 to 15
+=========================  ===========  ==========  ===========================================
+
+After edge 15 the outputs are not specified, because a reset cut short at the top leaves the
+compute domain partly cleared. A compute reset of at least the minimum length with
+``test_mode`` low must follow before operation. If ``test_mode`` falls while ``rst_n`` is low,
+the reset acts at the top at the next edge and at the tiles one edge later, as at the start
+of a reset.
+
 Sizes and floorplan
 -------------------
 
