@@ -93,15 +93,17 @@ Registers
 =======  ==============  ====  ==========  ==============================================
 offset   name            type  reset       fields
 =======  ==============  ====  ==========  ==============================================
-0x00     ``ID``          RO    0x50444D31  identification
+0x00     ``ID``          RO    0x50444D32  identification, 0x50444D31 in release 1.1
 0x04     ``CTRL``        RW    0x00000003  [0] ``LOOP_EN``, [1] ``TRACK_EN``,
                                            [8] ``ACQUIRE``, [9] ``RESTART`` (commands)
 0x08     ``TONE_STEP``   RW    0x00000400  [15:0] ``F``
 0x0C     ``AVERAGE``     RW    0x00000806  [3:0] ``AVG_SHIFT``, [11:8] ``LOOP_AVG_SHIFT``
 0x10     ``GAIN``        RW    0x00000414  [4:0] ``MU_SHIFT``, [11:8] ``LOOP_INTERVAL``
 0x14     ``OFFSET``      RW    0x00000000  [10:0] offset override and start of acquisition
+0x18     ``DRIFT``       RW    0x00000000  [15:0] ``DRIFT_LIMIT``, 0 turns the alarm off
 0x20     ``STATUS``      RO    0x00000000  [10:0] ``D``, [16] ``ACQUIRING``, [17] ``LOCKED``,
-                                           [18] ``TIMEOUT``, [19] ``CONFIGURED``
+                                           [18] ``TIMEOUT``, [19] ``CONFIGURED``,
+                                           [20] ``DRIFT``
 0x24     ``TONE``        RO    0x00000000  [15:0] ``T`` real, [31:16] ``T`` imaginary,
                                            sign-extended
 0x28     ``PHASE``       RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[19:4]``
@@ -112,11 +114,18 @@ pending, which takes a write that includes byte lane 1 of ``CTRL``. ``OFFSET`` s
 bits as written, and values above 2,000 apply as 2,000. A pending command goes with the next transfer and is then cleared, so two commands
 before one transfer act once. ``AVG_SHIFT`` and ``LOOP_AVG_SHIFT`` above 12 act as 12.
 
+``DRIFT`` is new in release 1.2, which also changes ``ID`` and adds ``STATUS[20]``. ``DRIFT``
+sets when the residual that ``PHASE`` shows exceeds ``DRIFT_LIMIT`` while the loop is locked,
+and clears when acquisition starts, when a transfer with ``LOOP_EN`` clear is applied and with
+the compute reset. The rule and its edge cases are given in the Clarence-PDM specification
+(Drift alarm). Firmware can tell the releases apart by ``ID``. In release 1.1 the word at 0x18
+reads as 0 and ignores writes.
+
 Register transfer
 -----------------
 
-Every write to ``CTRL``, ``TONE_STEP``, ``AVERAGE``, ``GAIN`` or ``OFFSET`` marks the shadows
-changed, whatever its byte lanes and even if no field changes. At an edge of ``hclk`` at which ``req`` equals the synchronized ``ack``, the
+Every write to ``CTRL``, ``TONE_STEP``, ``AVERAGE``, ``GAIN``, ``OFFSET`` or ``DRIFT`` marks the
+shadows changed, whatever its byte lanes and even if no field changes. At an edge of ``hclk`` at which ``req`` equals the synchronized ``ack``, the
 synchronized compute reset is low, and the shadows are marked changed, a command is pending or
 a forced transfer is due, the bank takes the shadows and the pending commands as they stand
 before the edge, ``req`` toggles, and the marks clear. A write at the same edge marks the
@@ -125,14 +134,14 @@ shadows changed again.
 The compute side applies a bank at the first edge of ``clk`` at which the synchronized ``req``
 differs from ``ack``. All fields take effect at that edge:
 
-* ``F``, the shifts, the gain and ``TRACK_EN`` are used from the next edge on;
+* ``F``, the shifts, the gain, ``TRACK_EN`` and ``DRIFT_LIMIT`` are used from the next edge on;
 * ``RESTART`` sets ``(a, b)`` to ``(1, 0)`` at that edge, in place of an LMS result at the
   same edge;
 * ``ACQUIRE``, and the first bank after the compute reset or after the compute side saw a
   fabric reset, start acquisition when ``LOOP_EN`` is
   set: ``D`` takes ``OFFSET``, the step timer, the decision count and the reversal count
-  restart, and ``LOCKED`` and ``TIMEOUT`` clear;
-* with ``LOOP_EN`` clear, ``D`` takes ``OFFSET`` and acquisition stops.
+  restart, and ``LOCKED``, ``TIMEOUT`` and ``DRIFT`` clear;
+* with ``LOOP_EN`` clear, ``D`` takes ``OFFSET``, acquisition stops and ``DRIFT`` clears.
 
 A write during a transfer in flight changes only the shadow. The compute side receives it with
 the next transfer, which starts once the acknowledge is back. Several writes to one register
@@ -148,7 +157,8 @@ copies a complete snapshot into ``STATUS``, ``TONE`` and ``PHASE`` at each edge 
 synchronized ``sreq`` differs from ``sack``. While it sees the compute reset it holds ``sack``
 at 0 and keeps its copy. A status read while a snapshot arrives returns either the old or the
 new snapshot, whole, never a mix of the two. ``TONE`` is ``T`` of the bundle in the launch
-register, and ``PHASE`` holds ``psi`` and the residual.
+register, and ``PHASE`` holds ``psi`` and the residual. ``DRIFT`` travels in the same snapshot as
+``LOCKED`` and the residual.
 
 Resets
 ------
@@ -156,8 +166,9 @@ Resets
 =====================================  =================================================
 event                                  outcome
 =====================================  =================================================
-``rst_n`` alone                        compute control cleared; shadows kept; a forced
-                                       transfer follows the reset and restarts acquisition
+``rst_n`` alone                        compute control and ``DRIFT`` cleared; shadows kept;
+                                       a forced transfer follows the reset and restarts
+                                       acquisition
 ``hresetn`` alone                      shadows and status copy to reset values; the forced
                                        transfer applies the reset values and restarts
                                        acquisition

@@ -338,6 +338,36 @@ above 2,000 apply as 2,000.
 ``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
 until the first transfer is applied.
 
+Drift alarm
+~~~~~~~~~~~
+
+Once acquisition ends the loop holds ``D``, so a later loss of alignment shows only in the
+residual. The drift alarm reports it to the firmware as ``STATUS[20]`` (``DRIFT``). We compare
+the magnitude of ``Im(Mr)[19:4]``, the residual that ``PHASE`` shows, with ``DRIFT_LIMIT``, the
+16-bit limit that the register transfer applies together with the other settings. ``DRIFT``
+sets at an edge at which, as they stand before that edge,
+
+* ``LOCKED`` is set,
+* ``DRIFT_LIMIT`` is not 0, and
+* the magnitude is greater than ``DRIFT_LIMIT``.
+
+A magnitude equal to the limit does not set the alarm, and a limit of 0 turns it off. Once set,
+``DRIFT`` holds until acquisition starts, until an applied transfer clears ``LOOP_EN``, or until
+the compute reset. A bank with ``LOOP_EN`` set that starts no acquisition leaves it as it is,
+and so does a new limit, 0 included. The flag reaches ``STATUS`` through the status snapshot.
+
+The edge cases are these:
+
+* When a transfer that starts acquisition or clears ``LOOP_EN`` is applied at the edge at which
+  the alarm would set, the clear wins and ``DRIFT`` stays 0.
+* A limit written while the loop is locked takes effect at the edge that applies its bank, as
+  every setting does. Up to that edge the old limit is judged, so a residual that exceeds only
+  the new limit and falls back by that edge leaves ``DRIFT`` clear.
+* The magnitude is taken in 17 bits, so the most negative residual, -32768, reads 32768. It
+  exceeds every limit up to 32767, and a limit of 32768 or more never sets the alarm. ``Mr``
+  moves towards values within plus or minus ``2**15``, so ``Im(Mr)[19:4]`` stays within
+  plus or minus 2,048 in operation and this case is never reached from the ports.
+
 Control
 -------
 
@@ -623,3 +653,22 @@ for no change to it. A later change needs a reason from a report, a review or a 
 The only change since the freeze moves the Booth recoding and product functions of the carrier
 unit, the delay loop and the Jones tracker into one shared definition, and the equivalence
 check shows the design after it equal to the design before.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the drift alarm (Drift alarm, under Delay loop), because the firmware must
+learn when the alignment degrades after lock. It is made as an ECO on the signed-off database
+of release 1.1. The frozen RTL, reference model and testbench stay as they are, so the 1.1
+build can still be repeated, and each change to the RTL and the testbench is a patch that the
+build applies to a copy of the sources. Against release 1.1 the macro differs in the following:
+
+* a register ``DRIFT`` at 0x18 with the 16-bit field ``DRIFT_LIMIT``, reset to 0, whose write
+  marks the shadows changed and which the register transfer carries to the compute domain;
+* the flag ``DRIFT`` in ``STATUS[20]``, set and cleared in the delay loop and carried by the
+  status snapshot;
+* ``ID`` reads 0x50444D32 in place of 0x50444D31.
+
+The sample ports, the pins and the outline do not change. The change adds 51 registers: the
+limit's shadow, bank and applied copy of 16 bits each, and the flag with its snapshot and its
+copy.
