@@ -35,3 +35,215 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call run_synth,$(TOP),$(ECO_RTL),$(TOP_SDC),$(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SYNTH_DONT_USE),$(@D))
 	@$(call synth_summary,$(@D))
+
+# ==============================================================================
+# LAYOUT OF THE ECO
+# ==============================================================================
+# The patch goes into the rebuilt 1.1 top's final database in four stages, each of which saves its own
+# database: patch (new cones, dead logic, scan, placement), repair, route and final.
+ECO_FLOW := flow/pdm_top_eco
+ECO_THREADS := 6
+ECO_CPUS := 0-5
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 10
+ECO_PATCHED := $(ECO_BUILD)/patch/$(TOP).odb
+ECO_REPAIRED := $(ECO_BUILD)/repair/$(TOP).odb
+ECO_ROUTED := $(ECO_BUILD)/route/$(TOP).odb
+ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
+ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
+ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
+ECO_STITCH_LOG := $(ECO_BUILD)/patch/stitch.log
+# The frozen top's synthesized netlist with the same patch as the layout, whose logic has the layout's structure
+ECO_PATCHED_NETLIST := $(ECO_BUILD)/patch/$(TOP).v
+# The frozen top's own stitch log and its SDC with propagated clocks, as its final stage read them
+ECO_START_STITCH_LOG := $(TOP_BUILD)/place/flow.log
+ECO_START_SDC := $(TOP_ECO:.odb=.sdc)
+ECO_STAMPED := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(ECO_FLOW)/fillers.tcl tools/tools.mk
+
+# Settings of every layout stage of the ECO
+eco_layout = ECO_REPORTS=$(@D) ECO_ODB=$@ ECO_THREADS=$(ECO_THREADS) ECO_SDC=$(TOP_SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
+	ECO_RCX=$(TOP_RCX) ECO_LIBERTY_SLOW='$(top_liberty_slow)' ECO_LIBERTY_FAST='$(top_liberty_fast)' \
+	ECO_DONT_USE='$(TOP_PNR_DONT_USE)' ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_FILL_CELLS='$(TOP_FILL_CELLS)' \
+	ECO_TOOL_SETTINGS=tools/eco_repair.tcl
+eco_run = taskset -c $(ECO_CPUS) $(PNR_BATCH) $(ECO_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(1).log; exit 1; }
+
+.PHONY: eco-patch eco-repair eco-route eco-final eco-equiv eco-scan-shift eco-vt eco-patch-bad-input eco-changes-bad-input \
+	eco-crossings-bad-input eco-equiv-bad-input
+
+# PATCH
+# The changed endpoints and their cones from both synthesized netlists, then the layout's patch: new cells,
+# rewired endpoints, dead logic removed, new flops on the chains and clock leaves, placement in free sites.
+eco-patch: $(ECO_PATCHED)
+
+ECO_PATCH_SCRIPTS := scripts/eco_patch.py scripts/scan_chains.py scripts/layout_files.py $(ECO_FLOW)/patch.tcl
+ECO_PATCH_LEFS := $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+eco_patch_list = $(PYTHON) scripts/eco_patch.py --frozen $(TOP_NETLIST) --patched $(ECO_NETLIST) \
+	$(foreach lib,$(call ss_liberty,RVT LVT SLVT),--liberty $(lib)) $(foreach lef,$(ECO_PATCH_LEFS),--lef $(lef)) \
+	$(foreach patch,$(1),--rtl-patch $(patch)) --source $(ECO_SRC) --output $(2)
+
+$(ECO_BUILD)/patch.sha: $(ECO_NETLIST) $(TOP_FINAL_DEF) FORCE
+	$(call stamp,$(TOP_FINAL) $(TOP_NETLIST) $(ECO_NETLIST) $(ECO_PATCHES) $(ECO_START_STITCH_LOG) $(ECO_PATCH_SCRIPTS) \
+		$(ECO_PATCH_LEFS) $(ECO_STAMPED),$(TOP_FILL_CELLS) $(ECO_THREADS))
+
+$(ECO_PATCHED): $(ECO_BUILD)/patch.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call eco_patch_list,$(ECO_PATCHES),$(@D)/patch.txt) --netlist $(ECO_PATCHED_NETLIST) > $(@D)/endpoints.txt 2>&1 \
+		|| { cat $(@D)/endpoints.txt; exit 1; }
+	@grep -E '^(new registers|registers with|outputs with|cones|patch|patched frozen netlist):' $(@D)/endpoints.txt
+	$(eco_layout) ECO_START=$(TOP_FINAL) ECO_PATCH=$(@D)/patch.txt ECO_STITCH_LOG=$(ECO_START_STITCH_LOG) \
+		$(call eco_run,patch)
+	grep -E '^Scan chain [0-9]+: ' $(@D)/patch.log > $(ECO_STITCH_LOG)
+	@grep -E '^(patch|dead cells|Scan chain)' $(@D)/patch.log
+
+$(ECO_STITCH_LOG) $(ECO_PATCHED_NETLIST): $(ECO_PATCHED)
+
+# The check must refuse the patch when the RTL patch does not name the change mark, whose next state the
+# netlists show to change, and for that reason.
+eco-patch-bad-input: $(ECO_NETLIST)
+	@mkdir -p $(ECO_BUILD)/bad_input
+	@sed '/^+.*shadow_changed/d; /^+ *write_drift;/d' $(ECO_PATCHES) > $(ECO_BUILD)/bad_input/rtl.patch
+	@if $(call eco_patch_list,$(ECO_BUILD)/bad_input/rtl.patch,$(ECO_BUILD)/bad_input/patch.txt) \
+		> $(ECO_BUILD)/bad_input/endpoints.txt 2>&1; then \
+		cat $(ECO_BUILD)/bad_input/endpoints.txt; echo "the patch passed an RTL patch that leaves the change mark out"; exit 1; fi
+	@grep -F 'FAIL register u_slave.shadow_changed$$_DFF_P_ changes, but the RTL patch names no shadow_changed' \
+		$(ECO_BUILD)/bad_input/endpoints.txt || { cat $(ECO_BUILD)/bad_input/endpoints.txt; echo "the patch failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# REPAIR
+# Slews, loads, setup and hold of the paths that the patch made, at both corners, with the start cells kept.
+eco-repair: $(ECO_REPAIRED)
+
+$(ECO_BUILD)/repair.sha: $(ECO_PATCHED) FORCE
+	$(call stamp,$(ECO_PATCHED) $(ECO_FLOW)/repair.tcl tools/eco_repair.tcl $(ECO_STAMPED),$(TOP_PNR_DONT_USE) \
+		$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_FILL_CELLS) $(ECO_THREADS))
+
+$(ECO_REPAIRED): $(ECO_BUILD)/repair.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(eco_layout) ECO_PATCHED=$(ECO_PATCHED) ECO_START_CELLS=$(ECO_BUILD)/patch/start_cells.txt \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call eco_run,repair)
+	@grep -A1 -E '^(before|after)' $(@D)/repair.log; grep -E '^repair:' $(@D)/repair.log
+
+# DETAILED ROUTE
+# The changed nets from their global routes, antenna check and repair, fillers.
+eco-route: $(ECO_ROUTED)
+
+$(ECO_BUILD)/route.sha: $(ECO_REPAIRED) FORCE
+	$(call stamp,$(ECO_REPAIRED) $(ECO_FLOW)/route.tcl $(ECO_STAMPED),$(TOP_PNR_DONT_USE) $(TOP_FILL_CELLS) $(ECO_THREADS))
+
+$(ECO_ROUTED): $(ECO_BUILD)/route.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(eco_layout) ECO_REPAIRED=$(ECO_REPAIRED) $(call eco_run,route)
+	@grep -E '^antenna' $(@D)/route.log; grep -A2 -E '^after' $(@D)/route.log
+
+# FINAL
+# Database, DEF, netlist and GDS with the tiles' layout merged, by the flow's final stage as in the frozen top,
+# then timing at each corner, the list of changes against the start and the Vt mix.
+ECO_ORFS_HOME := $(CURDIR)/$(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_ORFS_HOME)/results/asap7/$(TOP)/base
+ECO_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_ROUTE_CONFIG) WORK_HOME=$(ECO_ORFS_HOME) FLOW_VARIANT=base NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
+	TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) $(PNR_ORFS_VARS)
+
+eco-final: $(ECO_FINAL_DEF)
+
+# The timing reports and the crossing report of the final stage run on the ECO's cores too.
+$(ECO_FINAL_DEF): PNR_BATCH = taskset -c $(ECO_CPUS) $(PNR) -no_init -exit
+
+$(ECO_BUILD)/final.sha: $(ECO_ROUTED) $(TOP_TILE_GDS) FORCE
+	$(call stamp,$(ECO_ROUTED) $(ECO_START_SDC) $(TOP_BUILD)/floorplan/outline.mk $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+		$(TOP_TILE_GDS) $(TOP_FLOW)/report_corner.tcl $(ECO_FLOW)/crossings.tcl scripts/eco_changes.py scripts/vt_mix.py \
+		$(ECO_BUILD)/patch/patch.txt $(ECO_STAMPED),$(ECO_THREADS))
+
+$(ECO_FINAL_DEF): $(ECO_BUILD)/final.sha
+	rm -rf $(@D) $(ECO_ORFS_HOME) && mkdir -p $(@D) $(ECO_RESULTS)
+	cp $(TOP_BUILD)/floorplan/outline.mk $(ECO_ORFS_HOME)/outline.mk
+	cp $(ECO_ROUTED) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
+	taskset -c $(ECO_CPUS) $(ECO_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	taskset -c $(ECO_CPUS) $(ECO_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
+	cp $(ECO_START_SDC) $(@D)/$(TOP).sdc
+	@$(call top_reports,$(ECO_FINAL),$(@D),extracted)
+	$(eco_layout) ECO_ODB=$(ECO_FINAL) ECO_SPEF=$(@D)/func_slow.spef ECO_PATCH=$(ECO_BUILD)/patch/patch.txt \
+		ECO_REPORT=$(@D)/crossings.txt $(PNR_BATCH) $(ECO_FLOW)/crossings.tcl > $(@D)/crossings.log 2>&1 \
+		|| { tail -20 $(@D)/crossings.log; exit 1; }
+	@grep -E ': into ' $(@D)/crossings.txt; grep -E '^new registers across' $(@D)/crossings.log
+	$(PYTHON) scripts/eco_changes.py --start $(TOP_FINAL_DEF) --final $(ECO_RESULTS)/6_final.def --output $(@D)/changes.txt \
+		> $(@D)/changes.log 2>&1 || { cat $(@D)/changes.log; exit 1; }
+	@cat $(@D)/changes.log
+	-$(TOP_VT_CHECK) --def $(ECO_RESULTS)/6_final.def > $(@D)/vt_mix.txt 2>&1; cat $(@D)/vt_mix.txt
+	-$(call top_picture,$(ECO_RESULTS)/6_final.def,$(@D)/$(TOP).png)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_FINAL) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
+
+# The list must refuse a final layout in which one start cell stands a site further east, and for that reason.
+eco-changes-bad-input: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_BUILD)/bad_input
+	@awk '!moved && $$2 == "_078982_" && $$5 == "PLACED" { $$7 += 54; moved = 1 } { print }' $(ECO_FINAL_DEF) \
+		> $(ECO_BUILD)/bad_input/moved.def
+	@! cmp -s $(ECO_FINAL_DEF) $(ECO_BUILD)/bad_input/moved.def || { echo "no cell was moved"; exit 1; }
+	@if $(PYTHON) scripts/eco_changes.py --start $(TOP_FINAL_DEF) --final $(ECO_BUILD)/bad_input/moved.def \
+		--output $(ECO_BUILD)/bad_input/changes.txt > $(ECO_BUILD)/bad_input/changes.log 2>&1; then \
+		cat $(ECO_BUILD)/bad_input/changes.log; echo "the list passed a moved start cell"; exit 1; fi
+	@grep -F 'cells moved: 1' $(ECO_BUILD)/bad_input/changes.log && grep -Fx 'moved _078982_' $(ECO_BUILD)/bad_input/changes.txt \
+		|| { cat $(ECO_BUILD)/bad_input/changes.log; echo "the list failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# The crossing report must refuse the SDC without the bank's bound, under which the new bank field reaches clk
+# unbounded, and for that reason.
+eco-crossings-bad-input: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_BUILD)/bad_input
+	@grep -v -F '[get_cells {u_transfer.bank_*}]' $(TOP_SDC) > $(ECO_BUILD)/bad_input/$(TOP)_func.sdc
+	@if $(eco_layout) ECO_ODB=$(ECO_FINAL) ECO_SDC=$(ECO_BUILD)/bad_input/$(TOP)_func.sdc ECO_SPEF=$(ECO_BUILD)/final/func_slow.spef \
+		ECO_PATCH=$(ECO_BUILD)/patch/patch.txt ECO_REPORT=$(ECO_BUILD)/bad_input/crossings.txt $(PNR_BATCH) $(ECO_FLOW)/crossings.tcl \
+		> $(ECO_BUILD)/bad_input/crossings.log 2>&1; then \
+		cat $(ECO_BUILD)/bad_input/crossings.txt; echo "the report passed the bank with no bound"; exit 1; fi
+	@grep -F 'new registers across the clocks with no bound: 16' $(ECO_BUILD)/bad_input/crossings.log \
+		&& grep -m 1 -F 'FAIL u_transfer.bank_drift_limit[0]$$_DFFE_PP_: into clk' $(ECO_BUILD)/bad_input/crossings.txt \
+		|| { tail -5 $(ECO_BUILD)/bad_input/crossings.log; echo "the report failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# VT MIX
+eco-vt: $(ECO_FINAL_DEF)
+	$(TOP_VT_CHECK) --def $(ECO_FINAL_DEF)
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, in operation, with the scan outputs taken off both sides.
+ECO_EQUIV_LIBERTY = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+eco_equiv = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
+	$(call run_equiv,$(TOP),$(ECO_RTL),$(1),$(ECO_BUILD)/synth/stages,$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
+
+eco-equiv: $(ECO_BUILD)/equiv/report.json
+
+$(ECO_BUILD)/equiv.sha: $(ECO_FINAL_DEF) FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_FINAL_NETLIST) $(EQUIV_SCRIPT) tools/tools.mk,clk hclk scan_out)
+
+$(ECO_BUILD)/equiv/report.json: $(ECO_BUILD)/equiv.sha
+	$(call eco_equiv,$(ECO_FINAL_NETLIST),$(@D)) || { rm -f $@; tail -20 $(@D).log; exit 1; }
+	@tail -3 $(@D).log
+
+# The proof must refuse the final netlist with the drift flag of STATUS and bit 19 of the read data swapped at
+# their port buffers, and as not equal.
+eco-equiv-bad-input: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_BUILD)/bad_input
+	@$(PYTHON) scripts/eco_bad_netlist.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/bad_input/$(TOP).v --swap 'hrdata[20]' 'hrdata[19]'
+	@($(call eco_equiv,$(ECO_BUILD)/bad_input/$(TOP).v,$(ECO_BUILD)/bad_input/equiv)); status=$$?; tail -3 $(ECO_BUILD)/bad_input/equiv.log; \
+		if [ $$status = 0 ]; then echo "the proof passed the old ID"; exit 1; fi; \
+		if [ $$status != 1 ]; then echo "the proof ended with $$status, not as not equal"; exit 1; fi
+	@echo "refused as expected"
+
+# SCAN SHIFT
+# All 48 chains of the ECO's final top, with the chain lengths of its own stitch log. Release 1.2's own checks
+# read the same log.
+eco-scan-shift: SCAN_TOP_LOG = $(ECO_STITCH_LOG)
+eco-scan-shift: $(ECO_FINAL_DEF) $(ECO_STITCH_LOG) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
+	@$(call scan_shift_top,$(ECO_FINAL_NETLIST),$(SCAN_TOP_BUILD)/eco)
+
+ifeq ($(CHECKED_TOP_BUILD),$(ECO_BUILD))
+scan-shift-top scan-shift-top-bad-input: SCAN_TOP_LOG = $(ECO_STITCH_LOG)
+scan-shift-top scan-shift-top-bad-input: $(ECO_STITCH_LOG)
+endif

@@ -14,6 +14,17 @@ gds = "build/pdm_top_eco/final/pdm_top.gds"
 [frozen]
 start = "build/pdm_top/final/pdm_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The ECO removes the gates that only the replaced logic used: the read multiplexer of hrdata[0] to hrdata[15]
+# and hrdata[20], and the next-state logic of u_slave.shadow_changed (build/pdm_top_eco/patch/removed.txt).
+except = ["_081307_", "_083077_", "_083078_", "_083079_", "_083080_", "_083081_", "_089502_", "_089503_", "_089504_",
+          "_089505_", "_089506_", "_089507_", "_089508_", "_089509_", "_089510_", "_089511_", "_089512_", "_089513_",
+          "_089514_", "_089515_", "_089516_", "_089517_", "_089518_", "_089519_", "_089520_", "_089521_", "_089522_",
+          "_089523_", "_089524_", "_089525_", "_089526_", "_089527_", "_089528_", "_089529_", "_090255_", "_090606_",
+          "_090607_", "_090734_", "_099542_", "_099543_", "_100109_", "_100110_", "_100111_", "_100112_", "_100113_",
+          "_100114_", "_100171_", "_100172_", "_100173_", "_100174_", "_110669_", "_110670_", "_111206_", "_111207_",
+          "_111208_", "_111209_", "_111210_", "_111211_", "_111212_", "_111213_", "_111214_", "_111215_",
+          "rebuffer13138", "rebuffer15118", "rebuffer15242", "remap18886", "remap26135"]
+reason = "gates of the 1.1 read multiplexer and change mark that drive nothing once the patched cones replace them"
 
 # Bounds from the plan of the change (Release 1.2 in the specification): 51 registers, their input logic, the
 # alarm's comparator and 17 bits of the read multiplexer, with room for the buffers that repair adds.
