@@ -74,7 +74,9 @@
       "+test=reset_traffic",
       "+test=loop",
       "+test=retarder",
-      "+test=shift_limit"
+      "+test=shift_limit",
+      "+test=test_mode",
+      "+test=drift"
     ],
     "timescale": "1ns/1ps"
   },
