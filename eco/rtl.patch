@@ -101,7 +101,7 @@
    end
  
 +  // DRIFT ALARM
-+  // The magnitude takes 17 bits, so the most negative residual reads 32768 and exceeds any limit.
++  // The magnitude takes 17 bits, so the most negative residual reads 32768.
 +  logic signed [15:0] drift_residual;
 +  logic        [16:0] drift_magnitude;
 +  logic               drift_over;
