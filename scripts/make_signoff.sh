@@ -103,6 +103,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
 fi
 step mutant-proof mutant-proof make "${make_args[@]}" mutant-proof
 step mutant-sweep mutant-sweep make "${make_args[@]}" mutant-sweep
+step mutant-tone-proof mutant-tone-proof make "${make_args[@]}" mutant-tone-proof
 
 minutes=$(( ($(date +%s) - start + 59) / 60 ))
 printf '\nmake signoff took %d minutes\n' $minutes >> $summary
