@@ -15,3 +15,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 014,2026-12-25,pdm_top,signoff,27.8,0.0,9.6,0,0,91712,,"ECO step with a BUFx4 ahead of the early tile clock pins, two trials on run 012's routed top: tile-pin skew 31.0 ps (12 ps threshold) and, for 18 ps through the final stage, 25.0 ps at SS and FF on sign-off's extraction, against 25.6 ps and the bar of 25 ps; not adopted; sign-off stopped before mutants and drc"
 015,2026-12-25,both,signoff,14.1,0.0,10.8,0,0,92067,11306.2,"make signoff from an empty build at f7bebd9 in 112 minutes: the top's ECO puts the four west tiles' own clock buffers in SLVT; tile-pin skew 13.9 ps at SS and 11.9 ps at FF (bar 25 ps); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) and every own check passes: MAKE SIGNOFF PASSED"
 016,2026-12-25,both,release,14.1,0.0,10.8,0,0,92067,11306.2,"release 1.1 at 637abe9 on run 015's databases: signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), every figure as recorded; pending list empty, signed off"
+017,2026-12-26,both,function,,,,,,,,"function group of both levels with --record at ef907a0 on run 015's databases after the bench run test_mode and the tone proof: tile mutants 30/30 and 20/20, top 29/30 and 19/20 with survivors 11 and 96 each proved unable to act; coverage 100%; runs/signoff.csv unchanged"
