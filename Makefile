@@ -524,16 +524,17 @@ CI_DIR := build/ci
 CI_JOBS := 4
 CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
-# The function checks take longest, so they run in a lane of their own beside the flow, each lane on at
-# most four threads.
+# The function checks take longest, so the frozen levels' and the release 1.2 ECO's run in lanes of their own
+# beside the flow, each lane on at most four threads.
 CI_FUNCTION_STEPS := tile-function top-function
+CI_ECO_STEPS := eco-function
 CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
 	equiv-place-tile tile-early tile-views top-synth top-early
 
-.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS))
+.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS))
 
 ci:
-	bash scripts/ci_steps.sh $(CI_DIR) '$(CI_FUNCTION_STEPS)' '$(CI_FLOW_STEPS)'
+	bash scripts/ci_steps.sh $(CI_DIR) '$(CI_FUNCTION_STEPS)' '$(CI_ECO_STEPS)' '$(CI_FLOW_STEPS)'
 
 ci-tools:
 	@missing=0; for command in $(CI_COMMANDS); do \
@@ -551,6 +552,9 @@ ci-tile-function:
 
 ci-top-function:
 	$(call ci_signoff,signoff/$(TOP).toml,$(CI_FUNCTION),top-function)
+
+ci-eco-function: eco-src
+	$(call ci_signoff,signoff/pdm_top_eco.toml,$(CI_FUNCTION),eco-function)
 
 ci-tile-early: $(TILE_PLACED)
 	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_PLACED_DEF),tile-early)
