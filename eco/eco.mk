@@ -68,7 +68,7 @@ eco_layout = ECO_REPORTS=$(@D) ECO_ODB=$@ ECO_THREADS=$(ECO_THREADS) ECO_SDC=$(T
 eco_run = taskset -c $(ECO_CPUS) $(PNR_BATCH) $(ECO_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(1).log; exit 1; }
 
 .PHONY: eco-patch eco-repair eco-route eco-final eco-equiv eco-scan-shift eco-vt eco-patch-bad-input eco-changes-bad-input \
-	eco-crossings-bad-input eco-equiv-bad-input
+	eco-crossings-bad-input eco-equiv-bad-input eco-equiv-rtl
 
 # PATCH
 # The changed endpoints and their cones from both synthesized netlists, then the layout's patch: new cells,
@@ -212,29 +212,42 @@ eco-vt: $(ECO_FINAL_DEF)
 	$(TOP_VT_CHECK) --def $(ECO_FINAL_DEF)
 
 # EQUIVALENCE
-# The ECO's final netlist against the patched RTL, in operation, with the scan outputs taken off both sides.
+# The final netlist against the frozen netlist with the patch, register by register, in operation, with the scan
+# outputs off both sides. The patch stage's simulation holds that netlist against the patched synthesis at every
+# endpoint, and sign-off's rtl check holds the final netlist against the patched RTL. The final netlist against
+# the patched RTL in one proof (eco-equiv-rtl) was left undecided after 1800 s, with the stages of either
+# synthesis as hints (533 and 895 points open).
+include tools/equiv_netlists.mk
 ECO_EQUIV_LIBERTY = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 eco_equiv = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
-	$(call run_equiv,$(TOP),$(ECO_RTL),$(1),$(ECO_BUILD)/synth/stages,$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
+	$(call run_equiv_netlists,$(TOP),$(ECO_PATCHED_NETLIST),$(1),$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
 
 eco-equiv: $(ECO_BUILD)/equiv/report.json
 
 $(ECO_BUILD)/equiv.sha: $(ECO_FINAL_DEF) FORCE
-	$(call stamp,$(ECO_RTL) $(ECO_FINAL_NETLIST) $(EQUIV_SCRIPT) tools/tools.mk,clk hclk scan_out)
+	$(call stamp,$(ECO_PATCHED_NETLIST) $(ECO_FINAL_NETLIST) $(EQUIV_NETLISTS_SCRIPT) tools/equiv_netlists.mk tools/tools.mk,\
+		clk hclk scan_out)
 
 $(ECO_BUILD)/equiv/report.json: $(ECO_BUILD)/equiv.sha
 	$(call eco_equiv,$(ECO_FINAL_NETLIST),$(@D)) || { rm -f $@; tail -20 $(@D).log; exit 1; }
-	@tail -3 $(@D).log
+	@tail -1 $(@D).log
 
 # The proof must refuse the final netlist with the drift flag of STATUS and bit 19 of the read data swapped at
 # their port buffers, and as not equal.
 eco-equiv-bad-input: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_BUILD)/bad_input
 	@$(PYTHON) scripts/eco_bad_netlist.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/bad_input/$(TOP).v --swap 'hrdata[20]' 'hrdata[19]'
-	@($(call eco_equiv,$(ECO_BUILD)/bad_input/$(TOP).v,$(ECO_BUILD)/bad_input/equiv)); status=$$?; tail -3 $(ECO_BUILD)/bad_input/equiv.log; \
-		if [ $$status = 0 ]; then echo "the proof passed the old ID"; exit 1; fi; \
+	@($(call eco_equiv,$(ECO_BUILD)/bad_input/$(TOP).v,$(ECO_BUILD)/bad_input/equiv)); status=$$?; \
+		tail -1 $(ECO_BUILD)/bad_input/equiv.log; \
+		if [ $$status = 0 ]; then echo "the proof passed swapped outputs"; exit 1; fi; \
 		if [ $$status != 1 ]; then echo "the proof ended with $$status, not as not equal"; exit 1; fi
 	@echo "refused as expected"
+
+# The final netlist against the patched RTL in one proof, with the patched synthesis's stages as hints
+eco-equiv-rtl: $(ECO_FINAL_DEF)
+	EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out $(call run_equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL_NETLIST),\
+		$(ECO_BUILD)/synth/stages,$(ECO_EQUIV_LIBERTY),$(ECO_BUILD)/equiv_rtl) > $(ECO_BUILD)/equiv_rtl.log 2>&1; \
+		status=$$?; tail -1 $(ECO_BUILD)/equiv_rtl.log; exit $$status
 
 # SCAN SHIFT
 # All 48 chains of the ECO's final top, with the chain lengths of its own stitch log. Release 1.2's own checks

@@ -299,10 +299,13 @@ def patch_frozen(frozen, patched, path, output, registers, endpoints, cells, lea
             if count != 1:
                 sys.exit("%s: no pin %s on %s" % (path, pin, found.group(2)))
         kept.append(statement)
+    # New nets are declared ahead of the first use of any of them, with the frozen netlist's own wires.
     text = ";".join(kept)
     declarations = "".join("  wire %s;\n" % net for net in sorted(new_nets))
+    first = re.search(r"^\s*wire\b", text, re.M).start()
+    text = text[:first] + declarations + text[first:]
     end = text.rindex("endmodule")
-    text = text[:end].rstrip("\n") + "\n" + declarations + "\n".join(statements) + "\n" + text[end:]
+    text = text[:end].rstrip("\n") + "\n" + "\n".join(statements) + "\n" + text[end:]
     with open(output, "w") as handle:
         handle.write(text)
     return sorted(inst.lstrip("\\") for inst in removed)
