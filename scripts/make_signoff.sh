@@ -94,6 +94,10 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
     step top-vt vt-top make "${check_args[@]}" check-vt-top
     step top-scan-shift scan-shift-top make "${check_args[@]}" scan-shift-top
     step four-state four-state-final make "${check_args[@]}" four-state-final
+    if [ "$release" != 1.1 ]; then
+      step eco-equiv eco-equiv make "${make_args[@]}" eco-equiv
+      step eco-equiv-rtl eco-equiv-rtl make "${make_args[@]}" eco-equiv-rtl
+    fi
     wait $top_job
     step top-clock clock-top make "${check_args[@]}" clock-report-top
     step flat-timing flat-timing make "${check_args[@]}" flat-timing

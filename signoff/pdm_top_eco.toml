@@ -3,8 +3,11 @@ name = "pdm_top-eco"
 design = "designs/pdm_top_eco.json"
 patience = 4
 
+# The synthesized netlist is the frozen top's with the ECO's patch: the patched synthesis's cones of the changed
+# registers and outputs replace their 1.1 logic, so its structure is the layout's. The patch stage holds it against
+# the patched synthesis at every endpoint, and the rtl check holds the final netlist against the patched RTL.
 [files]
-synth = "build/pdm_top_eco/synth/pdm_top.v"
+synth = "build/pdm_top_eco/patch/pdm_top.v"
 def = "build/pdm_top_eco/final/pdm_top.def"
 gds = "build/pdm_top_eco/final/pdm_top.gds"
 
