@@ -244,10 +244,11 @@ eco-equiv-bad-input: $(ECO_FINAL_DEF)
 	@echo "refused as expected"
 
 # The final netlist against the patched RTL in one proof, with the patched synthesis's stages as hints
+ECO_STAGES := $(ECO_BUILD)/synth/stages
 eco-equiv-rtl: $(ECO_FINAL_DEF)
-	EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out $(call run_equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL_NETLIST),\
-		$(ECO_BUILD)/synth/stages,$(ECO_EQUIV_LIBERTY),$(ECO_BUILD)/equiv_rtl) > $(ECO_BUILD)/equiv_rtl.log 2>&1; \
-		status=$$?; tail -1 $(ECO_BUILD)/equiv_rtl.log; exit $$status
+	EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
+		$(call run_equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL_NETLIST),$(ECO_STAGES),$(ECO_EQUIV_LIBERTY),$(ECO_BUILD)/equiv_rtl) \
+		> $(ECO_BUILD)/equiv_rtl.log 2>&1; status=$$?; tail -1 $(ECO_BUILD)/equiv_rtl.log; exit $$status
 
 # SCAN SHIFT
 # All 48 chains of the ECO's final top, with the chain lengths of its own stitch log. Release 1.2's own checks
