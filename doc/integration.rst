@@ -8,9 +8,39 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-Both levels pass the sign-off command's every check on the final layout, and so does every
-check of the project's own, from one ``make signoff`` run on a clean checkout (run 015). Release
-1.1 is built from that layout.
+These notes describe release 1.2, the release 1.1 macro with a drift alarm added by an ECO on
+its routed database. Both levels of 1.1 passed the sign-off command's every check and every check
+of the project's own from one ``make signoff`` run on a clean checkout (run 015). Release 1.2
+comes from one such run as well (run 018), which rebuilt the 1.1 databases byte for byte and then
+applied the ECO. Figures of the top name run 018 where the ECO could change them.
+
+Release 1.2
+-----------
+
+Firmware tells the releases apart by ``ID``. A release 1.1 macro ignores writes to 0x18 and reads
+0 there and in ``STATUS[20]``, so firmware of 1.2 can run on 1.1 without the alarm.
+
+==========================  ============================  ============================================
+item                        release 1.1                   release 1.2
+==========================  ============================  ============================================
+``ID``                      0x50444D31                    0x50444D32
+0x18                        not mapped, reads 0           ``DRIFT``, RW, reset 0: ``DRIFT_LIMIT[15:0]``,
+                                                          carried by the register transfer
+``STATUS[20]``              0                             ``DRIFT``, through the status snapshot
+registers of the top        6,439                         6,490
+scan chains 43, 44, 47      894, 894 and 184 flops        907, 899 and 217 flops
+cells of the top            92,067                        92,440
+ports, pins, outline        as listed below               unchanged (sign-off's frozen check)
+tile, SRAMs, supply grid    as listed below               unchanged
+timing models of the top    run 015                       run 018, within 3.8 ps of flat timing at
+                                                          every port
+==========================  ============================  ============================================
+
+The alarm sets at an edge at which ``LOCKED`` is set, ``DRIFT_LIMIT`` is not 0 and the magnitude
+of ``Im(Mr)[19:4]`` exceeds ``DRIFT_LIMIT``, and stays set until acquisition starts, an applied
+transfer clears ``LOOP_EN``, or the compute reset. The Clarence-PDM specification (Drift alarm)
+gives the edge cases. Every 1.1 cell of the top keeps its place and size. The ECO added 440 cells,
+removed 67 and rerouted 901 nets (run 018).
 
 Outline
 -------
@@ -33,7 +63,8 @@ Pins
 ----
 
 Signal pins are 24 nm wide and sit on the die edge. The table below and the supply table under
-Power are written by ``scripts/pin_table.py`` from the final DEF of run 015
+Power are written by ``scripts/pin_table.py`` from the final DEF of run 015, whose pins release 1.2
+keeps exactly (sign-off's frozen check, run 018)
 (``python3 scripts/pin_table.py build/pdm_top/final/pdm_top.def``, with ``--supply`` for the
 second). Positions run along the edge, x on the south and north edges and y on the west edge.
 
@@ -85,26 +116,27 @@ port      func              shift           setup uncertainty  hold uncertainty
 In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
 
 The arrivals below are counted from the clock pins and taken midway between the early and the
-late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 015).
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 018).
 The tiles' own insertion delay, from their clock pin to their registers, adds 182 ps at SS and
-93 ps at FF (the tile's sign-off, run 015), so the tiles' registers land with the centre's.
+93 ps at FF (the tile's sign-off, run 015; the tile of run 018 is the same layout), so the tiles'
+registers land with the centre's.
 
 ==========================  ================  ================
 pins                        SS (ps)           FF (ps)
 ==========================  ================  ================
-``clk`` registers (6,255)   554.3 to 584.0    306.5 to 335.1
-``clk`` port registers      560.8 to 581.5    310.8 to 334.7
-tile clock pins (8)         374.8 to 388.7    214.3 to 226.2
-SRAM clock pins (8 SRAMs)   440.5 to 622.6    254.9 to 345.5
-``hclk`` registers (184)    349.0 to 361.3    196.0 to 205.4
+``clk`` registers (6,273)   554.4 to 584.9    306.5 to 336.1
+``clk`` port registers      560.9 to 582.5    310.9 to 335.3
+tile clock pins (8)         374.9 to 388.8    214.3 to 226.3
+SRAM clock pins (8 SRAMs)   440.6 to 622.7    255.0 to 345.5
+``hclk`` registers (217)    352.0 to 363.8    197.2 to 209.2
 ==========================  ================  ================
 
-The tile clock pins spread over 13.9 ps at SS and 11.9 ps at FF, against 25 ps; the buffers
+The tile clock pins spread over 13.9 ps at SS and 12.0 ps at FF, against 25 ps; the buffers
 that drive the four west tiles' pins are SLVT, which brings those pins level with the east
-tiles'. The spread at the port registers is 14.4 ps at SS and 13.5 ps at FF from their mean,
-against 47 ps, and the worst slew at a register's clock pin 38.3 ps at SS. The clock network
-draws 3.84 mW at SS and 6.41 mW at FF. Sign-off read 567 ps of latency, 29.6 ps of clock skew,
-28.0 ps of clock slew and 14.4 ps of skew at the port registers (run 015).
+tiles'. The spread at the ``clk`` port registers is 15.2 ps at SS and 14.0 ps at FF from their
+mean, against 47 ps. The worst slew at a register's clock pin is 46.8 ps at SS, at one of the
+ECO's bank flops, which hang 11 to 14 um from their leaf buffer (38.3 ps in 1.1). The clock
+network draws 3.85 mW at SS and 6.43 mW at FF (run 018).
 
 Port budgets
 ------------
@@ -199,7 +231,8 @@ VSS  M9     79      2.00        7.2         5.35 to 566.95     1.34 to 95.32
 
 The supply is 0.7 V at TT, 0.63 V at SS and 0.77 V at FF, the kit's corners. The macro's power
 at the sustained workload, its share in the tiles and SRAMs and the drop are given in the
-README's table of results (run 015). Each tile counts with the power of its own run and each
+README's tables of results: 127.5 mW for release 1.2, 91.3 mW of it in the tiles and SRAMs (run
+018). Each tile counts with the power of its own run and each
 SRAM with the assumed 2 mW.
 
 Supply model
@@ -221,12 +254,13 @@ Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid
 rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
 rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
 2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
-final layout (run 015) sign-off reads:
+final layouts sign-off reads (release 1.2, run 018, and for the least feed release 1.1, run
+015):
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``
 =====================================================  ========  ========
-every group, both rows (``signoff/pdm_top.toml``)      1.05%     1.16%
+every group, both rows (``signoff/pdm_top_eco.toml``)  1.05%     1.16%
 every second group of each row, both rows              1.69%     1.75%
 (``signoff/pdm_top_sparse_feed.toml``, drop only)
 =====================================================  ========  ========
@@ -249,16 +283,21 @@ chains     clock   flops each    polarity             path
 =========  ======  ============  ===================  ===============================
 0 to 39    clk     317 or 315    inverting            ``scan_in[5k+c]`` through chain
                                                       ``c`` of tile ``k``
-40 to 45   clk     894           not inverting        top's own flops
+40 to 42   clk     894           not inverting        top's own flops
+43         clk     907           inverting            top's own flops
+44         clk     899           inverting            top's own flops
+45         clk     894           not inverting        top's own flops
 46         clk     891           inverting            top's own flops
-47         hclk    184           not inverting        top's own flops on ``hclk``
+47         hclk    217           inverting            top's own flops on ``hclk``
 =========  ======  ============  ===================  ===============================
 
 Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
-location after placement, so their lengths and polarity belong to one layout (run 015), and
-the scan check reads them again from every build. The longest chain takes 894 shift cycles, 4.47 us
-at 200 MHz. ``make scan-shift-top`` shifted all 48 chains of the final netlist in 958 cycles
-with no failure (run 015). Capture uses the same clocks with ``scan_en`` at 0. No separate
+location after placement, so their lengths and polarity belong to one layout, and the scan check
+reads them again from every build. The ECO of release 1.2 put each of its 51 flops on the chain of
+its clock's nearest flop, ahead of that flop, which lengthened chains 43, 44 and 47 by 13, 5 and
+33 flops and, since a scan flop passes its output inverted, made the three inverting. The longest
+chain takes 907 shift cycles, 4.54 us at 200 MHz. ``make scan-shift-top`` shifted all 48 chains of
+the final netlist in 971 cycles with no failure (run 018). Capture uses the same clocks with ``scan_en`` at 0. No separate
 capture mode is constrained, and no test patterns or fault coverage were produced.
 
 Views
@@ -308,24 +347,26 @@ replaces them:
 * The power figure comes from activity without cell delays, so glitch power is left out.
 * Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
   tile copy's own parasitics, confirmed the result with +14.1 ps of setup at SS in ``func`` and
-  +10.8 ps of hold at FF in both modes (run 015).
+  +10.7 ps of hold at FF in both modes (run 018).
 
 The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
-traced metal to the cells' pins without extracting devices (run 015).
+traced metal to the cells' pins without extracting devices (run 018).
 
 Open
 ----
 
 * The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
   which lost on insertion delay, clock power and tile-pin skew (run 011).
-* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,246 markers in 15 rules
-  that stock blocks break too, which sign-off does not judge (run 015).
-* The proof of the final netlist against the RTL left 1,071 of 24,328 compare points, in the
-  aligner's products among others, resting on 20,000 random cycles (run 015).
-* Two mutants of the top and three of the tile survive sign-off's draw. One is proved
-  equivalent under the minimum reset, one is shown unable to act by a sweep, and the tile's
-  three drop the tile's mask of its registered reset by ``test_mode``. They act only while that
-  register is low with ``test_mode`` high, for one cycle when ``test_mode`` rises during a reset or
-  after a scan shift leaves it low; no test or proof covers them.
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,496 markers in 15 rules
+  that stock blocks break too, which sign-off does not judge (run 018).
+* Sign-off's proof of the final netlist against the patched RTL left 1,063 of 24,481 compare
+  points, in the aligner's products among others, resting on 20,000 random cycles (run 018). The
+  equivalence tool's own proof of the same netlist against the patched RTL is inconclusive (922
+  points after 1800 s), while the final netlist is proved equal to the 1.1 netlist with the
+  ECO's patch.
+* Every mutant of sign-off's draw that survives has a proof: one of the top is proved unable to
+  act after the minimum reset and one in operation (run 017). The tile's three, which drop the
+  tile's mask of its registered reset by ``test_mode``, are caught by the testbench's
+  ``test_mode`` run.
 * The functional SDC cuts setup from the ``scan_in`` ports to the tiles' ``scan_in`` pins, which
   rests on ``scan_en`` being 0 in operation.

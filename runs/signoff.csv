@@ -29,3 +29,19 @@ pdm_top,synth_cells,70314
 pdm_top,throughput_gsps,17.0032
 pdm_top,timed_endpoints,31519
 pdm_top,wire_length_um,580941
+pdm_top-eco,bench_latency_cycles,13
+pdm_top-eco,bench_samples_per_cycle,16
+pdm_top-eco,cell_area_um2,11353.7
+pdm_top-eco,core_area_um2,53488.4
+pdm_top-eco,die_area_um2,55286.4
+pdm_top-eco,excepted_endpoints,1388
+pdm_top-eco,exceptions,37
+pdm_top-eco,hold_slack_ns,0.010725
+pdm_top-eco,max_delays_ns,9.8665
+pdm_top-eco,period_ns,0.941
+pdm_top-eco,power_mw,127.466
+pdm_top-eco,setup_slack_ns,0.014116
+pdm_top-eco,synth_cells,70658
+pdm_top-eco,throughput_gsps,17.0032
+pdm_top-eco,timed_endpoints,31723
+pdm_top-eco,wire_length_um,586652
