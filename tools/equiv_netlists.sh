@@ -37,6 +37,16 @@ EDIT
 strip_ports "$golden" "$out/in/golden.v"
 strip_ports "$candidate" "$out/in/candidate.v"
 
+# HINTS
+# Folders of synthesis stages named in EQUIV_HINTS guide the search; nothing in them is believed.
+hint_list=
+index=0
+for hints in ${EQUIV_HINTS:-}; do
+  index=$((index + 1))
+  cp -r "$(realpath "$hints")" "$out/in/hints$index"
+  hint_list="$hint_list'in/hints$index', "
+done
+
 clocks=(${EQUIV_CLOCKS:-clk})
 clock_list=$(printf "'%s', " "${clocks[@]}")
 
@@ -59,6 +69,7 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 if [ ${#clocks[@]} -gt 1 ]; then printf 'crossings: best_effort\ncontrol_rule: off\n' >> "$out/job.yaml"; fi
+if [ -n "$hint_list" ]; then printf 'hints: [%s]\n' "${hint_list%, }" >> "$out/job.yaml"; fi
 
 # CHECK
 cd "$out"

@@ -7,6 +7,15 @@ SYNTH_THREADS := 4
 run_synth = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBERTY='$(4)' SYNTH_DONT_USE='$(5)' \
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(6) > $(6)/synth.log 2>&1 || { tail -20 $(6)/synth.log; exit 1; }
 
+# The same with the record of choices, and built like an earlier run where LIKE names its record:
+# $(call run_synth_like,TOP,RTL,SDC,LIBERTY,DONT_USE,OUTDIR,LIKE)
+SYNTH_LIKE_SCRIPT := tools/synth_like.tcl
+run_synth_like = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBERTY='$(4)' SYNTH_DONT_USE='$(5)' \
+	SYNTH_LIKE='$(7)' SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_LIKE_SCRIPT) $(6) > $(6)/synth.log 2>&1 \
+	|| { tail -20 $(6)/synth.log; exit 1; }
+# Prints how many operators followed the earlier run: $(call synth_like_summary,OUTDIR)
+synth_like_summary = grep -h "FLOW-063" $(1)/synth.log
+
 # Prints the cell count line of a synthesis log: $(call synth_summary,OUTDIR)
 synth_summary = grep -h "FLOW-040" $(1)/synth.log
 
