@@ -68,7 +68,7 @@ eco_layout = ECO_REPORTS=$(@D) ECO_ODB=$@ ECO_THREADS=$(ECO_THREADS) ECO_SDC=$(T
 eco_run = taskset -c $(ECO_CPUS) $(PNR_BATCH) $(ECO_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(1).log; exit 1; }
 
 .PHONY: eco-patch eco-repair eco-route eco-final eco-equiv eco-scan-shift eco-vt eco-patch-bad-input eco-changes-bad-input \
-	eco-crossings-bad-input eco-equiv-bad-input eco-equiv-rtl
+	eco-crossings-bad-input eco-equiv-bad-input eco-equiv-rtl eco-equiv-rtl-bad-input
 
 # PATCH
 # The changed endpoints and their cones from both synthesized netlists, then the layout's patch: new cells,
@@ -214,9 +214,8 @@ eco-vt: $(ECO_FINAL_DEF)
 # EQUIVALENCE
 # The final netlist against the frozen netlist with the patch, register by register, in operation, with the scan
 # outputs off both sides. The patch stage's simulation holds that netlist against the patched synthesis at every
-# endpoint, and sign-off's rtl check holds the final netlist against the patched RTL. The final netlist against
-# the patched RTL in one proof (eco-equiv-rtl) was left undecided after 1800 s, with the stages of either
-# synthesis as hints (533 and 895 points open).
+# endpoint, and sign-off's rtl check holds the final netlist against the patched RTL. eco-equiv-rtl below proves
+# the final netlist against the patched RTL.
 include tools/equiv_netlists.mk
 ECO_EQUIV_LIBERTY = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 eco_equiv = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
@@ -243,12 +242,70 @@ eco-equiv-bad-input: $(ECO_FINAL_DEF)
 		if [ $$status != 1 ]; then echo "the proof ended with $$status, not as not equal"; exit 1; fi
 	@echo "refused as expected"
 
-# The final netlist against the patched RTL in one proof, with the patched synthesis's stages as hints
-ECO_STAGES := $(ECO_BUILD)/synth/stages
-eco-equiv-rtl: $(ECO_FINAL_DEF)
-	EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
-		$(call run_equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL_NETLIST),$(ECO_STAGES),$(ECO_EQUIV_LIBERTY),$(ECO_BUILD)/equiv_rtl) \
-		> $(ECO_BUILD)/equiv_rtl.log 2>&1; status=$$?; tail -1 $(ECO_BUILD)/equiv_rtl.log; exit $$status
+# THE FINAL NETLIST AGAINST THE PATCHED RTL
+# Two proofs, each by the equivalence tool: the patched RTL against a synthesis of it that keeps the frozen top's
+# structure (registers free), and that netlist against the final netlist, register by
+# register. Equality of the second kind pairs every register with its namesake and leaves the machine as it is,
+# so together they prove the final netlist equal to the patched RTL. In one proof, with the stages of the
+# patched synthesis as hints, 922 points stayed undecided after 1800 s (run 018's netlist).
+#
+# The record of choices comes from a repeat of the frozen top's synthesis, whose netlist must equal the frozen
+# netlist byte for byte; the patched RTL is then built with the same operators where they are unchanged.
+ECO_CHOICES := $(ECO_BUILD)/choices/choices.txt
+ECO_LIKE_NETLIST := $(ECO_BUILD)/like/$(TOP).v
+ECO_SYNTH_LIBERTY = $(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+
+$(ECO_BUILD)/choices.sha: $(TOP_NETLIST) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_NETLIST) $(SYNTH_LIKE_SCRIPT) tools/tools.mk,\
+		$(TOP_SYNTH_VT) $(TOP_SYNTH_DONT_USE))
+
+$(ECO_CHOICES): $(ECO_BUILD)/choices.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synth_like,$(TOP),$(TOP_RTL),$(TOP_SDC),$(ECO_SYNTH_LIBERTY),$(TOP_SYNTH_DONT_USE),$(@D),)
+	@cmp -s $(@D)/$(TOP).v $(TOP_NETLIST) || { rm -f $@; echo "the repeated synthesis differs from the frozen netlist"; exit 1; }
+	@echo "the repeated synthesis equals the frozen netlist; $$(wc -l < $@) operators recorded"
+
+$(ECO_BUILD)/like.sha: $(ECO_STAMP) $(ECO_CHOICES) FORCE
+	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(ECO_CHOICES) $(SYNTH_LIKE_SCRIPT) tools/tools.mk,\
+		$(TOP_SYNTH_VT) $(TOP_SYNTH_DONT_USE))
+
+$(ECO_LIKE_NETLIST): $(ECO_BUILD)/like.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synth_like,$(TOP),$(ECO_RTL),$(TOP_SDC),$(ECO_SYNTH_LIBERTY),$(TOP_SYNTH_DONT_USE),$(@D),$(abspath $(ECO_CHOICES)))
+	@$(call synth_like_summary,$(@D))
+
+ECO_EQUIV_RTL := $(ECO_BUILD)/equiv_rtl
+# Both proofs were first decided at eight threads; the thread count is pinned so that they repeat.
+eco-equiv-rtl eco-equiv-rtl-bad-input: EQUIV_THREADS := 8
+eco_equiv_rtl_like = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
+	$(call run_equiv,$(TOP),$(1),$(ECO_LIKE_NETLIST),$(ECO_BUILD)/like/stages,$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
+eco_equiv_rtl_final = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_HINTS="$(TOP_BUILD)/synth/stages $(ECO_BUILD)/like/stages" \
+	$(call run_equiv_netlists,$(TOP),$(ECO_LIKE_NETLIST),$(1),$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
+
+eco-equiv-rtl: $(ECO_FINAL_DEF) $(ECO_LIKE_NETLIST)
+	@rm -rf $(ECO_EQUIV_RTL) && mkdir -p $(ECO_EQUIV_RTL)
+	@status=0; \
+	($(call eco_equiv_rtl_like,$(ECO_RTL),$(ECO_EQUIV_RTL)/like)) || status=1; \
+	echo "patched RTL against the synthesis like the frozen top: $$(tail -1 $(ECO_EQUIV_RTL)/like.log)"; \
+	($(call eco_equiv_rtl_final,$(ECO_FINAL_NETLIST),$(ECO_EQUIV_RTL)/final)) || status=1; \
+	echo "that synthesis against the final netlist: $$(tail -1 $(ECO_EQUIV_RTL)/final.log)"; \
+	exit $$status
+
+# Each proof must refuse a bad input as not equal: the synthesis like the frozen top against the frozen RTL,
+# which lacks the alarm, and the final netlist with the drift flag of STATUS and bit 19 of the read data
+# swapped at their port buffers.
+eco-equiv-rtl-bad-input: $(ECO_FINAL_DEF) $(ECO_LIKE_NETLIST)
+	@rm -rf $(ECO_BUILD)/bad_input/equiv_rtl && mkdir -p $(ECO_BUILD)/bad_input/equiv_rtl
+	@$(PYTHON) scripts/eco_bad_netlist.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/bad_input/equiv_rtl/$(TOP).v --swap 'hrdata[20]' 'hrdata[19]'
+	@failed=0; \
+	($(call eco_equiv_rtl_like,$(TOP_RTL),$(ECO_BUILD)/bad_input/equiv_rtl/like)); status=$$?; \
+	echo "against the frozen RTL: $$(tail -1 $(ECO_BUILD)/bad_input/equiv_rtl/like.log)"; \
+	if [ $$status != 1 ]; then echo "the proof against the frozen RTL ended with $$status, not as not equal"; failed=1; fi; \
+	($(call eco_equiv_rtl_final,$(ECO_BUILD)/bad_input/equiv_rtl/$(TOP).v,$(ECO_BUILD)/bad_input/equiv_rtl/final)); status=$$?; \
+	echo "against the swapped netlist: $$(tail -1 $(ECO_BUILD)/bad_input/equiv_rtl/final.log)"; \
+	if [ $$status != 1 ]; then echo "the proof against the swapped netlist ended with $$status, not as not equal"; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "refused as expected"; fi; exit $$failed
 
 # SCAN SHIFT
 # All 48 chains of the ECO's final top, with the chain lengths of its own stitch log. Release 1.2's own checks
