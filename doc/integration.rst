@@ -12,7 +12,9 @@ These notes describe release 1.2, the release 1.1 macro with a drift alarm added
 its routed database. Both levels of 1.1 passed the sign-off command's every check and every check
 of the project's own from one ``make signoff`` run on a clean checkout (run 015). Release 1.2
 comes from one such run as well (run 018), which rebuilt the 1.1 databases byte for byte and then
-applied the ECO. Figures of the top name run 018 where the ECO could change them.
+applied the ECO. Figures of the top name run 018 where the ECO could change them. Run 020 repeated
+that run from an empty build with every check of the project's own passing, including the proof
+of the final netlist against the patched RTL, and gave the same figures.
 
 Release 1.2
 -----------
@@ -360,10 +362,9 @@ Open
 * DRC ran the kit's deck on 116 of the die's 580 windows and left 107,496 markers in 15 rules
   that stock blocks break too, which sign-off does not judge (run 018).
 * Sign-off's proof of the final netlist against the patched RTL left 1,063 of 24,481 compare
-  points, in the aligner's products among others, resting on 20,000 random cycles (run 018). The
-  equivalence tool's own proof of the same netlist against the patched RTL is inconclusive (922
-  points after 1800 s), while the final netlist is proved equal to the 1.1 netlist with the
-  ECO's patch.
+  points, in the aligner's products among others, resting on 20,000 random cycles (run 018; 857
+  in run 020). The project's own two proofs, through a synthesis of the patched RTL that keeps
+  the 1.1 structure, prove the same netlist equal to the patched RTL in full (run 020).
 * Every mutant of sign-off's draw that survives has a proof: one of the top is proved unable to
   act after the minimum reset and one in operation (run 017). The tile's three, which drop the
   tile's mask of its registered reset by ``test_mode``, are caught by the testbench's
