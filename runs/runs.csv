@@ -19,3 +19,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 018,2026-12-26,both,signoff,14.1,0.0,10.7,0,0,92440,11353.7,"release 1.2: make signoff from an empty build at a8c354c in 120 minutes; tile and 1.1 top rebuilt byte-identical to run 015, drift-alarm ECO on the 1.1 top (440 cells added, 67 removed, 0 moved, 901 nets rerouted); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top-eco (30 checks), every own check passes but eco-equiv-rtl (inconclusive, listed): MAKE SIGNOFF PASSED"
 019,2026-12-26,both,release,14.1,0.0,10.7,0,0,92440,11353.7,"release 1.2 on run 018's databases with its records (commit ec2006d, sources as a8c354c): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top-eco (31 checks), every figure as recorded; eco-equiv-rtl stays open"
 020,2026-12-26,both,signoff,14.1,0.0,10.7,0,0,92440,11353.7,"release 1.2: make signoff from an empty build at 95a88e3 in 93 minutes; tile and 1.1 top byte-identical to run 015, ECO as run 018 (440 cells added, 67 removed, 0 moved, 901 nets rerouted); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top-eco (30 checks); every own check passes, eco-equiv-rtl by two proofs (5,065 and 18,045 compare points); signoff/pending empty: MAKE SIGNOFF PASSED"
+021,2026-12-26,both,release,14.1,0.0,10.7,0,0,92440,11353.7,"release 1.2 on run 020's databases with its records (commit 18498f1, sources as 95a88e3): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top-eco (31 checks), every figure as recorded; every own check passes and signoff/pending is empty"
