@@ -75,7 +75,8 @@
       "+test=loop",
       "+test=retarder",
       "+test=shift_limit",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=drift"
     ],
     "timescale": "1ns/1ps"
   },
