@@ -68,7 +68,7 @@ TILE_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLO
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile signoff-tile abstract-tile \
 	equiv-tile equiv-place-tile check-place-tile check-place-bad-input check-floorplan-tile check-floorplan-bad-input \
-	check-vt-tile check-vt-bad-input clean-tile
+	check-vt-tile check-vt-bad-input check-tile-unchanged check-tile-unchanged-bad-input clean-tile
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -234,12 +234,14 @@ $(TILE_ECO): $(TILE_BUILD)/eco.sha
 	cp $(TILE_ROUTED:.odb=.sdc) $(@D)/$(TILE).sdc
 
 # FINAL
-# Final database, DEF, netlist and GDS, then timing on extracted parasitics at each corner.
+# Final database, DEF, netlist and GDS, then timing on extracted parasitics at each corner. The GDS writer
+# stamps the library and every structure with the time of writing, so the copy in final/ has those dates
+# set to zero, and a rebuild of the same layout gives the same GDS byte for byte.
 final-tile: $(TILE_FINAL_DEF)
 
 $(TILE_BUILD)/final.sha: $(TILE_ECO) FORCE
 	$(call stamp,$(TILE_ECO) $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CONFIG) $(TILE_ROUTE_CONFIG) \
-		$(TILE_FLOW)/report_corner.tcl tools/tools.mk,$(TILE_ROUTE_THREADS))
+		$(TILE_FLOW)/report_corner.tcl scripts/gds_dates.py tools/tools.mk,$(TILE_ROUTE_THREADS))
 
 $(TILE_FINAL_DEF): $(TILE_BUILD)/final.sha
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -248,12 +250,14 @@ $(TILE_FINAL_DEF): $(TILE_BUILD)/final.sha
 	$(TILE_ROUTE_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	$(TILE_ROUTE_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)
-	cp $(TILE_RESULTS)/6_final.gds $(@D)/$(TILE).gds
+	$(PYTHON) scripts/gds_dates.py fix $(TILE_RESULTS)/6_final.gds $(@D)/$(TILE).gds
 	cp $(TILE_RESULTS)/6_final.v $(@D)/$(TILE).v
 	@$(call tile_reports,$(TILE_FINAL),$(@D),extracted)
 	-QT_QPA_PLATFORM=offscreen TILE_LEFS='$(TILE_LEFS)' TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_IMAGE=$(@D)/$(TILE).png \
 		openroad -no_init -exit $(TILE_FLOW)/picture.tcl > $(@D)/picture.log 2>&1
 	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE_BUILD)/final/$(TILE).gds: $(TILE_FINAL_DEF)
 
 # VT MIX
 # Shares of SLVT and RVT among the logic cells of the final tile.
@@ -269,6 +273,32 @@ check-vt-bad-input: $(TILE_FINAL_DEF)
 		cat $(TILE_BUILD)/final/vt_bad_input.log; echo "the check passed a tile with no RVT cells"; exit 1; fi
 	@grep -F "FAIL slvt" $(TILE_BUILD)/final/vt_bad_input.log && grep -F "FAIL rvt" $(TILE_BUILD)/final/vt_bad_input.log \
 		|| { cat $(TILE_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
+# TILE AS SIGNED OFF
+# The tile is unchanged since release 1.1, so its final DEF and netlist must match run 015's checksums.
+TILE_SIGNED_SUMS := runs/015-final.sha256
+
+# Sums of the DEF and netlist in a folder: $(call tile_sums,FOLDER,LIST)
+tile_sums = grep -E '  $(TILE_BUILD)/final/$(TILE)\.(def|v)$$' $(TILE_SIGNED_SUMS) | sed 's|  $(TILE_BUILD)/final/|  $(1)/|' > $(2); \
+	test "$$(wc -l < $(2))" = 2 || { echo "$(TILE_SIGNED_SUMS) lists no DEF and netlist of the tile"; exit 1; }; \
+	sha256sum --check --strict $(2)
+
+check-tile-unchanged: $(TILE_FINAL_DEF)
+	@$(call tile_sums,$(TILE_BUILD)/final,$(TILE_BUILD)/final/signed.sha256)
+
+# The check must refuse the tile with one RVT cell of its netlist made LVT, and for that reason.
+TILE_SUMS_BAD := $(TILE_BUILD)/unchanged_bad_input
+
+check-tile-unchanged-bad-input: $(TILE_FINAL_DEF)
+	@rm -rf $(TILE_SUMS_BAD) && mkdir -p $(TILE_SUMS_BAD)
+	@cp $(TILE_FINAL_DEF) $(TILE_SUMS_BAD)/
+	@sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_L /' $(TILE_BUILD)/final/$(TILE).v > $(TILE_SUMS_BAD)/$(TILE).v
+	@! cmp -s $(TILE_BUILD)/final/$(TILE).v $(TILE_SUMS_BAD)/$(TILE).v || { echo "no cell was changed"; exit 1; }
+	@if ($(call tile_sums,$(TILE_SUMS_BAD),$(TILE_SUMS_BAD)/signed.sha256)) > $(TILE_SUMS_BAD).log 2>&1; then \
+		cat $(TILE_SUMS_BAD).log; echo "the check passed a tile with a cell changed"; exit 1; fi
+	@grep -Fx "$(TILE_SUMS_BAD)/$(TILE).v: FAILED" $(TILE_SUMS_BAD).log && grep -Fx "$(TILE_SUMS_BAD)/$(TILE).def: OK" $(TILE_SUMS_BAD).log \
+		|| { cat $(TILE_SUMS_BAD).log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
 # SIGN-OFF
@@ -385,21 +415,11 @@ clean-tile:
 # TOP LEVEL
 include flow/pdm_top/top.mk
 
-# RELEASE UNDER CHECK
-# The own checks, the views and make signoff judge release 1.2, the top with the ECO of eco/. RELEASE=1.1 names
-# the frozen top's own layout, which the ECO starts from.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
+# TOP UNDER CHECK
+# The own checks, the views and make signoff read the top's own final layout and its sign-off run.
 CHECKED_TOP_BUILD := $(TOP_BUILD)
 CHECKED_TOP_CONFIG := $(TOP)
 CHECKED_TOP_TARGET := final-top
-else ifeq ($(RELEASE),1.2)
-CHECKED_TOP_BUILD := build/pdm_top_eco
-CHECKED_TOP_CONFIG := pdm_top_eco
-CHECKED_TOP_TARGET := eco-final
-else
-$(error RELEASE is '$(RELEASE)', 1.1 or 1.2 expected)
-endif
 CHECKED_TOP_DEF := $(CHECKED_TOP_BUILD)/final/$(TOP).def
 CHECKED_TOP_ODB := $(CHECKED_TOP_BUILD)/final/$(TOP).odb
 CHECKED_TOP_SIGNOFF := build/signoff/$(CHECKED_TOP_CONFIG)
@@ -409,6 +429,24 @@ include scripts/booth_equiv.mk
 # OWN CHECKS
 # ==============================================================================
 CHECKS_BUILD := build/own-checks
+
+# GDS DATES
+# The final GDS of both levels carry the fixed dates that their final stages write.
+GDS_DATES := $(PYTHON) scripts/gds_dates.py check
+
+.PHONY: check-gds-dates check-gds-dates-bad-input
+check-gds-dates:
+	$(GDS_DATES) $(TILE_BUILD)/final/$(TILE).gds $(CHECKED_TOP_BUILD)/final/$(TOP).gds
+
+# The check must refuse the tile's GDS as the flow wrote it, with the time of writing in every header, and for
+# that reason.
+check-gds-dates-bad-input:
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(GDS_DATES) $(TILE_RESULTS)/6_final.gds > $(CHECKS_BUILD)/gds_dates_bad_input.log 2>&1; then \
+		cat $(CHECKS_BUILD)/gds_dates_bad_input.log; echo "the check passed a GDS with the time of writing"; exit 1; fi
+	@grep -E '^FAIL .*/6_final.gds: 1 library and ([0-9]+) of \1 structure dates set' $(CHECKS_BUILD)/gds_dates_bad_input.log \
+		|| { cat $(CHECKS_BUILD)/gds_dates_bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
 
 .PHONY: four-state four-state-netlist four-state-final four-state-final-bad-input four-state-bad-input scan-shift-tile \
 	scan-shift-bad-input
@@ -516,6 +554,7 @@ include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
 include scripts/formal.mk
 include eco/eco.mk
+include scripts/equiv_final.mk
 
 # ==============================================================================
 # CI
@@ -524,17 +563,16 @@ CI_DIR := build/ci
 CI_JOBS := 4
 CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
-# The function checks take longest, so the frozen levels' and the release 1.2 ECO's run in lanes of their own
-# beside the flow, each lane on at most four threads.
+# The function checks take longest, so the tile's and the top's run in lanes of their own beside the flow,
+# each lane on at most four threads.
 CI_FUNCTION_STEPS := tile-function top-function
-CI_ECO_STEPS := eco-function
 CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
 	equiv-place-tile tile-early tile-views top-synth top-early
 
-.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS))
+.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS))
 
 ci:
-	bash scripts/ci_steps.sh $(CI_DIR) '$(CI_FUNCTION_STEPS)' '$(CI_ECO_STEPS)' '$(CI_FLOW_STEPS)'
+	bash scripts/ci_steps.sh $(CI_DIR) $(CI_FUNCTION_STEPS) '$(CI_FLOW_STEPS)'
 
 ci-tools:
 	@missing=0; for command in $(CI_COMMANDS); do \
@@ -552,9 +590,6 @@ ci-tile-function:
 
 ci-top-function:
 	$(call ci_signoff,signoff/$(TOP).toml,$(CI_FUNCTION),top-function)
-
-ci-eco-function: eco-src
-	$(call ci_signoff,signoff/pdm_top_eco.toml,$(CI_FUNCTION),eco-function)
 
 ci-tile-early: $(TILE_PLACED)
 	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_PLACED_DEF),tile-early)

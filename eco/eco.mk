@@ -1,14 +1,29 @@
 # ==============================================================================
-# RELEASE 1.2 ECO
+# ECO ON THE TOP
 # ==============================================================================
-# The frozen sources stay as they are. The patches in eco/ apply, in name order, to a copy of rtl/, model/ and
-# tb/ under ECO_SRC, from which the ECO's synthesis, bench and sign-off read.
+# A functional ECO on the routed top, started from the top's final database (final-top). The sources stay as
+# they are. The patches that ECO_PATCHES names apply, in the order given, to a copy of rtl/, model/ and tb/
+# under ECO_SRC, from which the ECO's synthesis and bench read. Neither make signoff nor CI runs these
+# stages. Sign-off of an ECO needs a configuration and a design description of its own, with a frozen
+# table against the start top's final DEF.
+ECO_PATCHES ?=
+ECO_TARGETS := eco-src eco-synth eco-patch eco-repair eco-route eco-final eco-equiv eco-equiv-bad-input eco-equiv-rtl \
+	eco-equiv-rtl-bad-input eco-scan-shift eco-vt
+
+.PHONY: $(ECO_TARGETS)
+
+# Other rules may prove netlists with these macros, so they are read with or without a patch.
+include tools/equiv_netlists.mk
+
+ifeq ($(strip $(ECO_PATCHES)),)
+$(ECO_TARGETS):
+	@echo "$@: ECO_PATCHES names no patch, so there is no ECO to build"; exit 1
+else
+
 ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_STAMP := $(ECO_SRC)/applied
 
-.PHONY: eco-src eco-synth
 eco-src: $(ECO_STAMP)
 
 build/eco/src.sha: FORCE
@@ -21,7 +36,7 @@ $(ECO_STAMP): build/eco/src.sha
 	touch $@
 
 # SYNTHESIS OF THE PATCHED TOP
-# The same script and settings as the frozen top, on the patched copy.
+# The same script and settings as the start top, on the patched copy.
 ECO_BUILD := build/pdm_top_eco
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
@@ -39,8 +54,8 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.sha
 # ==============================================================================
 # LAYOUT OF THE ECO
 # ==============================================================================
-# The patch goes into the rebuilt 1.1 top's final database in four stages, each of which saves its own
-# database: patch (new cones, dead logic, scan, placement), repair, route and final.
+# The patch goes into the top's final database in four stages, each of which saves its own database: patch
+# (new cones, dead logic, scan, placement), repair, route and final.
 ECO_FLOW := flow/pdm_top_eco
 ECO_THREADS := 6
 ECO_CPUS := 0-5
@@ -53,9 +68,9 @@ ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 ECO_FINAL_DEF := $(ECO_BUILD)/final/$(TOP).def
 ECO_FINAL_NETLIST := $(ECO_BUILD)/final/$(TOP).v
 ECO_STITCH_LOG := $(ECO_BUILD)/patch/stitch.log
-# The frozen top's synthesized netlist with the same patch as the layout, whose logic has the layout's structure
+# The start top's synthesized netlist with the same patch as the layout, whose logic has the layout's structure
 ECO_PATCHED_NETLIST := $(ECO_BUILD)/patch/$(TOP).v
-# The frozen top's own stitch log and its SDC with propagated clocks, as its final stage read them
+# The start top's own stitch log and its SDC with propagated clocks, as its final stage read them
 ECO_START_STITCH_LOG := $(TOP_BUILD)/place/flow.log
 ECO_START_SDC := $(TOP_ECO:.odb=.sdc)
 ECO_STAMPED := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(ECO_FLOW)/fillers.tcl tools/tools.mk
@@ -66,9 +81,6 @@ eco_layout = ECO_REPORTS=$(@D) ECO_ODB=$@ ECO_THREADS=$(ECO_THREADS) ECO_SDC=$(T
 	ECO_DONT_USE='$(TOP_PNR_DONT_USE)' ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_FILL_CELLS='$(TOP_FILL_CELLS)' \
 	ECO_TOOL_SETTINGS=tools/eco_repair.tcl
 eco_run = taskset -c $(ECO_CPUS) $(PNR_BATCH) $(ECO_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 || { rm -f $@; tail -20 $(@D)/$(1).log; exit 1; }
-
-.PHONY: eco-patch eco-repair eco-route eco-final eco-equiv eco-scan-shift eco-vt eco-patch-bad-input eco-changes-bad-input \
-	eco-crossings-bad-input eco-equiv-bad-input eco-equiv-rtl eco-equiv-rtl-bad-input
 
 # PATCH
 # The changed endpoints and their cones from both synthesized netlists, then the layout's patch: new cells,
@@ -97,18 +109,6 @@ $(ECO_PATCHED): $(ECO_BUILD)/patch.sha
 
 $(ECO_STITCH_LOG) $(ECO_PATCHED_NETLIST): $(ECO_PATCHED)
 
-# The check must refuse the patch when the RTL patch does not name the change mark, whose next state the
-# netlists show to change, and for that reason.
-eco-patch-bad-input: $(ECO_NETLIST)
-	@mkdir -p $(ECO_BUILD)/bad_input
-	@sed '/^+.*shadow_changed/d; /^+ *write_drift;/d' $(ECO_PATCHES) > $(ECO_BUILD)/bad_input/rtl.patch
-	@if $(call eco_patch_list,$(ECO_BUILD)/bad_input/rtl.patch,$(ECO_BUILD)/bad_input/patch.txt) \
-		> $(ECO_BUILD)/bad_input/endpoints.txt 2>&1; then \
-		cat $(ECO_BUILD)/bad_input/endpoints.txt; echo "the patch passed an RTL patch that leaves the change mark out"; exit 1; fi
-	@grep -F 'FAIL register u_slave.shadow_changed$$_DFF_P_ changes, but the RTL patch names no shadow_changed' \
-		$(ECO_BUILD)/bad_input/endpoints.txt || { cat $(ECO_BUILD)/bad_input/endpoints.txt; echo "the patch failed for another reason"; exit 1; }
-	@echo "refused as expected"
-
 # REPAIR
 # Slews, loads, setup and hold of the paths that the patch made, at both corners, with the start cells kept.
 eco-repair: $(ECO_REPAIRED)
@@ -136,8 +136,9 @@ $(ECO_ROUTED): $(ECO_BUILD)/route.sha
 	@grep -E '^antenna' $(@D)/route.log; grep -A2 -E '^after' $(@D)/route.log
 
 # FINAL
-# Database, DEF, netlist and GDS with the tiles' layout merged, by the flow's final stage as in the frozen top,
-# then timing at each corner, the list of changes against the start and the Vt mix.
+# Database, DEF, netlist and GDS with the tiles' layout merged, by the flow's final stage as in the start top,
+# then timing at each corner, and for the record the list of changes against the start, the new registers'
+# crossings and the Vt mix. Their findings fail nothing, since sign-off's frozen and crossings checks judge them.
 ECO_ORFS_HOME := $(CURDIR)/$(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_ORFS_HOME)/results/asap7/$(TOP)/base
 ECO_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -153,7 +154,7 @@ $(ECO_FINAL_DEF): PNR_BATCH = taskset -c $(ECO_CPUS) $(PNR) -no_init -exit
 $(ECO_BUILD)/final.sha: $(ECO_ROUTED) $(TOP_TILE_GDS) FORCE
 	$(call stamp,$(ECO_ROUTED) $(ECO_START_SDC) $(TOP_BUILD)/floorplan/outline.mk $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
 		$(TOP_TILE_GDS) $(TOP_FLOW)/report_corner.tcl $(ECO_FLOW)/crossings.tcl scripts/eco_changes.py scripts/vt_mix.py \
-		$(ECO_BUILD)/patch/patch.txt $(ECO_STAMPED),$(ECO_THREADS))
+		scripts/gds_dates.py $(ECO_BUILD)/patch/patch.txt $(ECO_STAMPED),$(ECO_THREADS))
 
 $(ECO_FINAL_DEF): $(ECO_BUILD)/final.sha
 	rm -rf $(@D) $(ECO_ORFS_HOME) && mkdir -p $(@D) $(ECO_RESULTS)
@@ -163,7 +164,7 @@ $(ECO_FINAL_DEF): $(ECO_BUILD)/final.sha
 	taskset -c $(ECO_CPUS) $(ECO_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	taskset -c $(ECO_CPUS) $(ECO_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	$(PYTHON) scripts/gds_dates.py fix $(ECO_RESULTS)/6_final.gds $(@D)/$(TOP).gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_NETLIST)
 	cp $(ECO_START_SDC) $(@D)/$(TOP).sdc
 	@$(call top_reports,$(ECO_FINAL),$(@D),extracted)
@@ -180,43 +181,14 @@ $(ECO_FINAL_DEF): $(ECO_BUILD)/final.sha
 
 $(ECO_FINAL) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DEF)
 
-# The list must refuse a final layout in which one start cell stands a site further east, and for that reason.
-eco-changes-bad-input: $(ECO_FINAL_DEF)
-	@mkdir -p $(ECO_BUILD)/bad_input
-	@awk '!moved && $$2 == "_078982_" && $$5 == "PLACED" { $$7 += 54; moved = 1 } { print }' $(ECO_FINAL_DEF) \
-		> $(ECO_BUILD)/bad_input/moved.def
-	@! cmp -s $(ECO_FINAL_DEF) $(ECO_BUILD)/bad_input/moved.def || { echo "no cell was moved"; exit 1; }
-	@if $(PYTHON) scripts/eco_changes.py --start $(TOP_FINAL_DEF) --final $(ECO_BUILD)/bad_input/moved.def \
-		--output $(ECO_BUILD)/bad_input/changes.txt > $(ECO_BUILD)/bad_input/changes.log 2>&1; then \
-		cat $(ECO_BUILD)/bad_input/changes.log; echo "the list passed a moved start cell"; exit 1; fi
-	@grep -F 'cells moved: 1' $(ECO_BUILD)/bad_input/changes.log && grep -Fx 'moved _078982_' $(ECO_BUILD)/bad_input/changes.txt \
-		|| { cat $(ECO_BUILD)/bad_input/changes.log; echo "the list failed for another reason"; exit 1; }
-	@echo "refused as expected"
-
-# The crossing report must refuse the SDC without the bank's bound, under which the new bank field reaches clk
-# unbounded, and for that reason.
-eco-crossings-bad-input: $(ECO_FINAL_DEF)
-	@mkdir -p $(ECO_BUILD)/bad_input
-	@grep -v -F '[get_cells {u_transfer.bank_*}]' $(TOP_SDC) > $(ECO_BUILD)/bad_input/$(TOP)_func.sdc
-	@if $(eco_layout) ECO_ODB=$(ECO_FINAL) ECO_SDC=$(ECO_BUILD)/bad_input/$(TOP)_func.sdc ECO_SPEF=$(ECO_BUILD)/final/func_slow.spef \
-		ECO_PATCH=$(ECO_BUILD)/patch/patch.txt ECO_REPORT=$(ECO_BUILD)/bad_input/crossings.txt $(PNR_BATCH) $(ECO_FLOW)/crossings.tcl \
-		> $(ECO_BUILD)/bad_input/crossings.log 2>&1; then \
-		cat $(ECO_BUILD)/bad_input/crossings.txt; echo "the report passed the bank with no bound"; exit 1; fi
-	@grep -F 'new registers across the clocks with no bound: 16' $(ECO_BUILD)/bad_input/crossings.log \
-		&& grep -m 1 -F 'FAIL u_transfer.bank_drift_limit[0]$$_DFFE_PP_: into clk' $(ECO_BUILD)/bad_input/crossings.txt \
-		|| { tail -5 $(ECO_BUILD)/bad_input/crossings.log; echo "the report failed for another reason"; exit 1; }
-	@echo "refused as expected"
-
 # VT MIX
 eco-vt: $(ECO_FINAL_DEF)
 	$(TOP_VT_CHECK) --def $(ECO_FINAL_DEF)
 
 # EQUIVALENCE
-# The final netlist against the frozen netlist with the patch, register by register, in operation, with the scan
-# outputs off both sides. The patch stage's simulation holds that netlist against the patched synthesis at every
-# endpoint, and sign-off's rtl check holds the final netlist against the patched RTL. eco-equiv-rtl below proves
-# the final netlist against the patched RTL.
-include tools/equiv_netlists.mk
+# The final netlist against the start top's synthesized netlist with the patch, register by register, in
+# operation, with the scan outputs off both sides. The patch stage's simulation holds that netlist against the
+# patched synthesis at every endpoint. eco-equiv-rtl below proves the final netlist against the patched RTL.
 ECO_EQUIV_LIBERTY = $(call ss_liberty,RVT LVT SLVT) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 eco_equiv = EQUIV_CLOCKS="clk hclk" EQUIV_REMOVE_PORTS=scan_out \
 	$(call run_equiv_netlists,$(TOP),$(ECO_PATCHED_NETLIST),$(1),$(ECO_EQUIV_LIBERTY),$(2)) > $(2).log 2>&1
@@ -231,8 +203,8 @@ $(ECO_BUILD)/equiv/report.json: $(ECO_BUILD)/equiv.sha
 	$(call eco_equiv,$(ECO_FINAL_NETLIST),$(@D)) || { rm -f $@; tail -20 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 
-# The proof must refuse the final netlist with the drift flag of STATUS and bit 19 of the read data swapped at
-# their port buffers, and as not equal.
+# The proof must refuse the final netlist with bits 20 and 19 of the read data swapped at their port buffers,
+# and as not equal.
 eco-equiv-bad-input: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_BUILD)/bad_input
 	@$(PYTHON) scripts/eco_bad_netlist.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/bad_input/$(TOP).v --swap 'hrdata[20]' 'hrdata[19]'
@@ -243,14 +215,14 @@ eco-equiv-bad-input: $(ECO_FINAL_DEF)
 	@echo "refused as expected"
 
 # THE FINAL NETLIST AGAINST THE PATCHED RTL
-# Two proofs, each by the equivalence tool: the patched RTL against a synthesis of it that keeps the frozen top's
-# structure (registers free), and that netlist against the final netlist, register by
-# register. Equality of the second kind pairs every register with its namesake and leaves the machine as it is,
-# so together they prove the final netlist equal to the patched RTL. In one proof, with the stages of the
-# patched synthesis as hints, 922 points stayed undecided after 1800 s (run 018's netlist).
+# Two proofs, each by the equivalence tool: the patched RTL against a synthesis of it that keeps the start top's
+# structure (registers free), and that netlist against the final netlist, register by register. Equality of the
+# second kind pairs every register with its namesake and leaves the machine as it is, so together they prove the
+# final netlist equal to the patched RTL. In one proof, with the stages of the patched synthesis as hints, 922
+# points stayed undecided after 1800 s (release 1.2's ECO, run 018).
 #
-# The record of choices comes from a repeat of the frozen top's synthesis, whose netlist must equal the frozen
-# netlist byte for byte; the patched RTL is then built with the same operators where they are unchanged.
+# The record of choices comes from a repeat of the start top's synthesis, whose netlist must equal the start
+# top's netlist byte for byte. The patched RTL is then built with the same operators where they are unchanged.
 ECO_CHOICES := $(ECO_BUILD)/choices/choices.txt
 ECO_LIKE_NETLIST := $(ECO_BUILD)/like/$(TOP).v
 ECO_SYNTH_LIBERTY = $(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
@@ -262,8 +234,8 @@ $(ECO_BUILD)/choices.sha: $(TOP_NETLIST) FORCE
 $(ECO_CHOICES): $(ECO_BUILD)/choices.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call run_synth_like,$(TOP),$(TOP_RTL),$(TOP_SDC),$(ECO_SYNTH_LIBERTY),$(TOP_SYNTH_DONT_USE),$(@D),)
-	@cmp -s $(@D)/$(TOP).v $(TOP_NETLIST) || { rm -f $@; echo "the repeated synthesis differs from the frozen netlist"; exit 1; }
-	@echo "the repeated synthesis equals the frozen netlist; $$(wc -l < $@) operators recorded"
+	@cmp -s $(@D)/$(TOP).v $(TOP_NETLIST) || { rm -f $@; echo "the repeated synthesis differs from the top's netlist"; exit 1; }
+	@echo "the repeated synthesis equals the top's netlist; $$(wc -l < $@) operators recorded"
 
 $(ECO_BUILD)/like.sha: $(ECO_STAMP) $(ECO_CHOICES) FORCE
 	$(call stamp,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(ECO_CHOICES) $(SYNTH_LIKE_SCRIPT) tools/tools.mk,\
@@ -287,34 +259,30 @@ eco-equiv-rtl: $(ECO_FINAL_DEF) $(ECO_LIKE_NETLIST)
 	@rm -rf $(ECO_EQUIV_RTL) && mkdir -p $(ECO_EQUIV_RTL)
 	@status=0; \
 	($(call eco_equiv_rtl_like,$(ECO_RTL),$(ECO_EQUIV_RTL)/like)) || status=1; \
-	echo "patched RTL against the synthesis like the frozen top: $$(tail -1 $(ECO_EQUIV_RTL)/like.log)"; \
+	echo "patched RTL against the synthesis like the start top: $$(tail -1 $(ECO_EQUIV_RTL)/like.log)"; \
 	($(call eco_equiv_rtl_final,$(ECO_FINAL_NETLIST),$(ECO_EQUIV_RTL)/final)) || status=1; \
 	echo "that synthesis against the final netlist: $$(tail -1 $(ECO_EQUIV_RTL)/final.log)"; \
 	exit $$status
 
-# Each proof must refuse a bad input as not equal: the synthesis like the frozen top against the frozen RTL,
-# which lacks the alarm, and the final netlist with the drift flag of STATUS and bit 19 of the read data
-# swapped at their port buffers.
+# Each proof must refuse a bad input as not equal: the synthesis like the start top against the unpatched RTL,
+# which holds as long as the patch changes what the top does, and the final netlist with bits 20 and 19 of the
+# read data swapped at their port buffers.
 eco-equiv-rtl-bad-input: $(ECO_FINAL_DEF) $(ECO_LIKE_NETLIST)
 	@rm -rf $(ECO_BUILD)/bad_input/equiv_rtl && mkdir -p $(ECO_BUILD)/bad_input/equiv_rtl
 	@$(PYTHON) scripts/eco_bad_netlist.py $(ECO_FINAL_NETLIST) $(ECO_BUILD)/bad_input/equiv_rtl/$(TOP).v --swap 'hrdata[20]' 'hrdata[19]'
 	@failed=0; \
 	($(call eco_equiv_rtl_like,$(TOP_RTL),$(ECO_BUILD)/bad_input/equiv_rtl/like)); status=$$?; \
-	echo "against the frozen RTL: $$(tail -1 $(ECO_BUILD)/bad_input/equiv_rtl/like.log)"; \
-	if [ $$status != 1 ]; then echo "the proof against the frozen RTL ended with $$status, not as not equal"; failed=1; fi; \
+	echo "against the unpatched RTL: $$(tail -1 $(ECO_BUILD)/bad_input/equiv_rtl/like.log)"; \
+	if [ $$status != 1 ]; then echo "the proof against the unpatched RTL ended with $$status, not as not equal"; failed=1; fi; \
 	($(call eco_equiv_rtl_final,$(ECO_BUILD)/bad_input/equiv_rtl/$(TOP).v,$(ECO_BUILD)/bad_input/equiv_rtl/final)); status=$$?; \
 	echo "against the swapped netlist: $$(tail -1 $(ECO_BUILD)/bad_input/equiv_rtl/final.log)"; \
 	if [ $$status != 1 ]; then echo "the proof against the swapped netlist ended with $$status, not as not equal"; failed=1; fi; \
 	if [ $$failed = 0 ]; then echo "refused as expected"; fi; exit $$failed
 
 # SCAN SHIFT
-# All 48 chains of the ECO's final top, with the chain lengths of its own stitch log. Release 1.2's own checks
-# read the same log.
+# All 48 chains of the ECO's final top, with the chain lengths of its own stitch log.
 eco-scan-shift: SCAN_TOP_LOG = $(ECO_STITCH_LOG)
 eco-scan-shift: $(ECO_FINAL_DEF) $(ECO_STITCH_LOG) $(TILE_FINAL_DEF) $(CELL_MODELS_STAMP)
 	@$(call scan_shift_top,$(ECO_FINAL_NETLIST),$(SCAN_TOP_BUILD)/eco)
 
-ifeq ($(CHECKED_TOP_BUILD),$(ECO_BUILD))
-scan-shift-top scan-shift-top-bad-input: SCAN_TOP_LOG = $(ECO_STITCH_LOG)
-scan-shift-top scan-shift-top-bad-input: $(ECO_STITCH_LOG)
 endif

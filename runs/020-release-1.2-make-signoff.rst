@@ -118,3 +118,12 @@ Left open
   specification and the reference model.
 * The 1.1 top's own sign-off did not run, since its databases are byte-identical to run 015's,
   which release 1.1 signed off.
+
+Correction
+----------
+
+The GDS checksum in ``runs/020-final.sha256`` cannot be matched by a rebuild. The GDS writer
+stored the time of writing in the library and structure headers, so a rebuild of the same layout
+gives another GDS. Only the DEF and netlist checksums can be compared::
+
+    grep -v -e '^#' -e '\.gds$' runs/020-final.sha256 | sha256sum --check --strict

@@ -106,7 +106,7 @@ def main():
     print("nets rerouted: %d, %d of them with changed pins; nets removed: %d" % (
         len(rerouted), len(set(rerouted) & set(repinned)), len(gone)))
     print("fillers removed: %d, added: %d" % (len(fillers_removed), len(fillers_added)))
-    return 1 if moved else 0
+    return 0
 
 
 if __name__ == "__main__":

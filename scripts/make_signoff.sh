@@ -2,7 +2,6 @@
 # Rebuilds both levels to GDS, runs the sign-off command on each and the project's own checks.
 # Every step leaves its log in build/make-signoff, and summary.txt holds the verdicts and times.
 set -u
-release=${RELEASE:-1.2}
 
 out=build/make-signoff
 summary=$out/summary.txt
@@ -47,62 +46,34 @@ signoff_level() {
 
 # LEVELS
 # The tile's sign-off runs beside the top's flow, and the top's sign-off beside the own checks. Flat
-# timing reads the parasitics of both sign-off runs, so it comes last. Release 1.2 is the ECO on the
-# rebuilt 1.1 top. That top's own sign-off is left out when its final layout and netlist are byte-identical
-# to run 015's, which release 1.1 signed off, and runs otherwise.
-frozen_as_signed() {
-  grep -v '^#' runs/015-final.sha256 | sha256sum --check --strict
-}
-
-if [ "$release" = 1.1 ]; then
-  top_config=pdm_top
-  top_target=final-top
-else
-  top_config=pdm_top_eco
-  top_target=eco-final
-fi
-check_args=("${make_args[@]}" RELEASE=$release)
-
+# timing reads the parasitics of both sign-off runs, so it comes last.
 if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "${make_args[@]}" ci-tile-views; then
   step tile-signoff - signoff_level pdm_tile 4 &
   tile_job=$!
+  step tile-unchanged - make "${make_args[@]}" check-tile-unchanged
   step top-gds - make "${make_args[@]}" final-top && step sram-power - make "${make_args[@]}" sram-power-lib
   top_built=$?
-  if [ $top_built -eq 0 ] && [ "$release" != 1.1 ]; then
-    if frozen_as_signed > $out/frozen-top.log 2>&1; then
-      printf '%-18s %s\n' frozen-signoff "left out: the rebuilt 1.1 top is byte-identical to run 015's" >> $summary
-      frozen_job=
-    else
-      printf '%-18s %s\n' frozen-top "differs from run 015's, so its own sign-off runs" >> $summary
-      step frozen-signoff - signoff_level pdm_top 4 &
-      frozen_job=$!
-    fi
-    step eco - make "${make_args[@]}" $top_target
-    top_built=$?
-    [ -n "$frozen_job" ] && wait $frozen_job
-  fi
   wait $tile_job
   if [ $top_built -eq 0 ]; then
-    step top-signoff - signoff_level $top_config 4 &
+    step top-signoff - signoff_level pdm_top 4 &
     top_job=$!
   fi
   step tile-floorplan floorplan-tile make "${make_args[@]}" check-floorplan-tile
   step tile-vt vt-tile make "${make_args[@]}" check-vt-tile
   step tile-scan-shift scan-shift-tile make "${make_args[@]}" scan-shift-tile
+  step equiv-final-tile equiv-final-tile make "${make_args[@]}" equiv-final-tile
   if [ $top_built -eq 0 ]; then
-    step top-floorplan floorplan-top make "${check_args[@]}" check-floorplan-top
-    step top-vt vt-top make "${check_args[@]}" check-vt-top
-    step top-scan-shift scan-shift-top make "${check_args[@]}" scan-shift-top
-    step four-state four-state-final make "${check_args[@]}" four-state-final
-    if [ "$release" != 1.1 ]; then
-      step eco-equiv eco-equiv make "${make_args[@]}" eco-equiv
-      step eco-equiv-rtl eco-equiv-rtl make "${make_args[@]}" eco-equiv-rtl
-    fi
+    step equiv-final-top equiv-final-top make "${make_args[@]}" equiv-final-top
+    step gds-dates gds-dates make "${make_args[@]}" check-gds-dates
+    step top-floorplan floorplan-top make "${make_args[@]}" check-floorplan-top
+    step top-vt vt-top make "${make_args[@]}" check-vt-top
+    step top-scan-shift scan-shift-top make "${make_args[@]}" scan-shift-top
+    step four-state four-state-final make "${make_args[@]}" four-state-final
     wait $top_job
-    step top-clock clock-top make "${check_args[@]}" clock-report-top
-    step flat-timing flat-timing make "${check_args[@]}" flat-timing
-    step views - make "${check_args[@]}" views vt-report
-    step check-views views make "${check_args[@]}" check-views
+    step top-clock clock-top make "${make_args[@]}" clock-report-top
+    step flat-timing flat-timing make "${make_args[@]}" flat-timing
+    step views - make "${make_args[@]}" views vt-report
+    step check-views views make "${make_args[@]}" check-views
   fi
 fi
 step mutant-proof mutant-proof make "${make_args[@]}" mutant-proof

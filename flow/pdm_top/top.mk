@@ -273,7 +273,7 @@ $(TOP_FINAL_DEF): $(TOP_BUILD)/final.sha
 	$(TOP_ROUTE_ORFS) do-finish > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	$(TOP_ROUTE_ORFS) do-gds > $(@D)/gds.log 2>&1 || { tail -40 $(@D)/gds.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.gds $(@D)/$(TOP).gds
+	$(PYTHON) scripts/gds_dates.py fix $(TOP_RESULTS)/6_final.gds $(@D)/$(TOP).gds
 	cp $(TOP_RESULTS)/6_final.v $(@D)/$(TOP).v
 	@$(call top_reports,$(TOP_FINAL),$(@D),extracted)
 	-$(call top_picture,$(TOP_RESULTS)/6_final.def,$(@D)/$(TOP).png)
