@@ -69,6 +69,12 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 if [ ${#clocks[@]} -gt 1 ]; then printf 'crossings: best_effort\ncontrol_rule: off\n' >> "$out/job.yaml"; fi
+# With EQUIV_TIMED set, a design of one clock leaves pulses at its ports and register pins to the timer, and
+# both designs must have plain clocks and clears.
+if [ -n "${EQUIV_TIMED:-}" ]; then
+  [ ${#clocks[@]} = 1 ] || { echo "EQUIV_TIMED needs a design of one clock" >&2; exit 4; }
+  printf 'ports: timed\ncontrols: plain\n' >> "$out/job.yaml"
+fi
 if [ -n "$hint_list" ]; then printf 'hints: [%s]\n' "${hint_list%, }" >> "$out/job.yaml"; fi
 
 # CHECK
