@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before any design work, again later from the requirements alone, and a
 third time after the size plan, the outline, the power grid and the clock structure changed at
-and after RTL freeze. Each row gives the failing case that the review worked through, its
-severity, what changed and the test or run that covers it. Rows R1 to R12 come from the first
-review, S1 to S4 from the second and S5 to S7 from the third.
+and after RTL freeze. The plan of release 2.0, the shared products of the Jones tracker, was
+reviewed from the requirements and the plan alone before its layout. Each row gives the failing
+case that the review worked through, its severity, what changed and the test or run that covers
+it. Rows R1 to R12 come from the first review, S1 to S4 from the second, S5 to S7 from the third
+and T1 to T5 from the review of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,46 @@ review, S1 to S4 from the second and S5 to S7 from the third.
      - None in the limits, which stay as set. The specification names the utilization bars of
        the floorplan checks as the guard against growth.
      - Floorplan checks of both levels in CI and in ``make signoff``
+   * - T1
+     - The fold was the top's worst path in run 009 at +27.1 ps, and the pair trees of the shared
+       array add a level of 3:2 compressors to it, so the plan's own figures put it below zero
+       at SS. The plan named no fallback that keeps the edges.
+     - high
+     - The fold's pairs are registered as a carry row and a sum row at the fold's ``u + 10`` and
+       added in the cycle of the launch register, ahead of the rounding. With the addition in the
+       fold's own cycle, placement read -154 ps on the fold before repair (run 022).
+     - Placement and final timing of run 022, sign-off's slack check; bench runs bit-exact
+       against the model
+   * - T2
+     - Three paths are new and not budgeted: the digits taken at ``u + 1`` are recoded behind
+       the normalization of the LMS result, and multiplexers end the averaging step and the
+       saturation of ``beta``.
+     - medium
+     - The digits of an LMS result are recoded from its product beside the range check.
+       Placement still read -166 ps on that path before repair, as 1.2 read -160 ps on its
+       tracker, and +4.4 ps after repair and Vt recovery. The routed top reads +42.7 ps at SS.
+     - Placement and final timing of run 022, sign-off's slack check
+   * - T3
+     - About 9,800 fewer cells take the top's own cells over the area left by the tiles and
+       SRAMs from 45.7% to about 39%, outside the floorplan check's band of 3 points.
+     - medium
+     - The outline stays. The check takes its reference figures from the 2.0 floorplan (50.1%,
+       76.0% with solid tiles and 39.0%), and the README gives 2.0's utilization beside 1.2's
+       with the reason. The bands of 3 points still guard against growth.
+     - ``check-floorplan-top`` and its bad input with a tenth more cells of the top's own
+   * - T4
+     - The size goal of 60,000 cells lies below the plan's estimate from the product counts.
+     - low
+     - None. The goal is the bar that the requirements set for 2.0, which is lower than the
+       estimate. The estimate counts products only, and the synthesized top has 58,767 cells
+       (run 022), since 1.2 formed adders beside the products that go.
+     - Sign-off's goals check
+   * - T5
+     - After a reset the array makes folds and rotations for updates that never started, with
+       operands that the reset does not clear. The plan did not say what keeps them out.
+     - low
+     - The specification states that every register that takes a result of the array is enabled
+       by the stage bits of its update, which the reset clears. The first ``(a, b)`` write falls
+       at edge 8 at the earliest and the first coefficients at edge 13.
+     - Bench runs ``reset_transfer``, ``reset_traffic`` and ``test_mode``, bit-exact against the
+       model, and four-state simulation of the RTL and of the final netlists

@@ -245,6 +245,105 @@ The step is a small rotation in SU(2) followed by one Newton step of normalizati
 inverse stays unitary however far the polarization turns. No update is lost, because the
 next one reads ``(a, b)`` after edge ``u + 5``.
 
+Shared products
+~~~~~~~~~~~~~~~
+
+Each multiplying step of an update needs its products in one cycle only, and an update starts
+every fourth edge. Three of the steps therefore share one array of products, each in a cycle
+of its own. The array forms eight sums of two radix-4 Booth products of 16 by 16 bits. All
+three steps have the form of the inverse applied to two complex operands ``p`` and ``q``, so
+only ``p``, ``q`` and the recoded ``(a, b)`` change between them:
+
+====  ==============================  ==========  ==========  ===========================
+pair  sum                             before u    before u+2  before u+3
+====  ==============================  ==========  ==========  ===========================
+0     ``a_re p_re - a_im p_im``       ``vx_re``   ``C11_re``
+1     ``a_re p_im + a_im p_re``       ``vx_im``   ``C11_im``
+2     ``a_re q_re + a_im q_im``       ``vy_re``   ``C22_re``  ``beta * conj(a)``, real
+3     ``a_re q_im - a_im q_re``       ``vy_im``   ``C22_im``  ``beta * conj(a)``, imag.
+4     ``b_re q_re - b_im q_im``       ``vx_re``   ``C12_re``
+5     ``b_re q_im + b_im q_re``       ``vx_im``   ``C12_im``
+6     ``-b_re p_re - b_im p_im``      ``vy_re``   ``C21_re``  ``-beta * conj(b)``, real
+7     ``-b_re p_im + b_im p_re``      ``vy_im``   ``C21_im``  ``-beta * conj(b)``, imag.
+====  ==============================  ==========  ==========  ===========================
+
+Before edge ``u`` pairs ``k`` and ``k + 4`` add up to ``vx`` and ``vy``, which are registered as a
+sum row and a carry row, as before. The schedule of the array, with each cycle named by the edge
+that ends it:
+
+==========  ===================================  ====================  ========================
+cycle       step                                 ``p``, ``q``          ``(a, b)`` as after edge
+==========  ===================================  ====================  ========================
+``u``       inverse applied to the averages      ``cx``, ``cy``        ``u - 1``
+``u + 1``   none, the averages stay selected     ``cx``, ``cy``        ``u - 1``
+``u + 2``   fold of the update ``u - 8``         ``e``, ``e``          ``u + 1``
+``u + 3``   rotation of the LMS step             ``beta``, ``beta``    ``u + 1``
+==========  ===================================  ====================  ========================
+
+The fold belongs to the update that started eight edges earlier, whose ``e`` is registered at
+its edge ``u + 8``. Its edge ``u + 10`` is this update's ``u + 2``, and its coefficients read
+``(a, b)`` as they stand after edge ``u + 9``, which is this update's ``u + 1``. So the fold and
+the rotation read the same ``(a, b)``.
+
+The operands are registers, and the choice between them is made at their inputs, so every path
+through the array starts at a register:
+
+* ``p`` and ``q`` take ``e`` at edge ``u + 1`` and ``beta`` at edge ``u + 2``, and the averages'
+  next values ``cx`` and ``cy`` at every other edge. The stage bits of the update select.
+  ``beta`` is formed in the cycle before ``u + 2`` as before and goes into ``p`` and ``q``.
+* The recoded ``(a, b)`` are taken at edge ``u + 1``, with the value that ``(a, b)`` takes at
+  that edge (an LMS result, a ``RESTART`` or the compute reset), and again at edge ``u + 3`` with
+  ``(a, b)`` after that edge, for the next update's first products. The digits of an LMS result
+  are recoded from its product beside the product's range check.
+* The rotation's pairs 2, 3, 6 and 7 add ``(a, b) * 2**14``, with ``2**14 - 1`` for ``a``, in
+  place of their constant row. These rows are taken at edge ``u + 2`` from ``(a, b)`` as they
+  stand after ``u + 1``.
+
+The fold's pairs are registered at ``u + 2`` (the fold's own ``u + 10``) as a carry row and a sum
+row of 27 bits, and added in the next cycle, ahead of the rounding into the launch register. The
+rotation's pairs are added in their own cycle, because the norm needs ``a1`` and ``b1`` whole.
+
+The gradient ``vx * conj(vy)`` of the LMS step is split at bit 8 of ``vy``. The products with the
+low eight bits, which the sum of ``vy`` gives first, are formed in the cycle before ``u + 1`` and
+registered with the high eleven bits of ``vy``. The rest is formed in the cycle before ``u + 2``,
+where release 1.2 added 14 partial products of 19 by 4 bits that it had registered.
+
+Against release 1.2 the estimator's registered ``cx`` and ``cy`` (64 flops), the LMS step's own
+recoded copy of ``(a, b)`` (96), its 16-bit copy (64), ``beta`` (32), the carrier's recoded
+cosine and sine (30) and the partial products of the gradient (322) go. The operands ``p`` and
+``q`` (64), the rotation rows (76, of which the low 14 bits are constant), the fold's second row
+(216) and the gradient's low products and high bits (80) are added, 172 flops fewer in all.
+Every edge in this section keeps its place: ``vx`` at ``u + 1``, ``beta`` at ``u + 2``, ``a1`` at
+``u + 3``, ``(a, b)`` at ``u + 5``, ``psi`` at ``u + 7``, ``e`` at ``u + 8``, the tone product at
+``u + 9``, the coefficients at ``u + 10``, the launch register at ``u + 11`` and the tiles at
+``u + 12``. ``MU_SHIFT`` is still read before edge ``u + 2`` and ``TRACK_EN`` before edge
+``u + 5``.
+
+Commands and resets in the middle of the schedule act as in release 1.2:
+
+* ``RESTART`` at ``u + 1`` sets ``(a, b) = (1, 0)`` at that edge, and the digits taken there are
+  those of ``(1, 0)``. The fold and the rotation use ``(1, 0)``, as the coefficients and the LMS
+  step read ``(a, b)`` after ``u + 1``, and the step's result is written at ``u + 5``.
+* ``RESTART`` at ``u + 2`` sets ``(a, b) = (1, 0)``, but the digits are not taken again until
+  ``u + 3``, and the rotation rows are taken at ``u + 2`` from ``(a, b)`` before the edge, so the
+  rotation uses ``(a, b)`` after ``u + 1``. The step's result is dropped.
+* ``RESTART`` at ``u + 3`` comes after the rotation. The digits taken at that edge are those of
+  ``(1, 0)``, and the step's result is dropped.
+* ``RESTART`` at ``u + 4``, the next update's ``u``, comes after that update's products, which
+  used ``(a, b)`` before the edge. The result of the update ``u`` is dropped.
+* ``RESTART`` at ``u + 5`` wins over the result, and the digits taken at that edge, the next
+  update's ``u + 1``, are those of ``(1, 0)``.
+* ``TRACK_EN`` clear before edge ``u + 5`` leaves ``(a, b)`` as they are. The array still forms
+  the rotation, whose result is not written.
+* The compute reset clears the stage bits, ``(a, b)`` and the digits. The operands and the
+  rotation rows are data registers and are not reset. Every register that takes a result of the
+  array is enabled by the stage bits of its update, which the reset clears and only an update
+  sets again. After the reset the array makes folds and rotations for updates that never
+  started, and nothing takes them: the first update is ``u = 3``, whose ``(a, b)`` is written
+  at edge 8 at the earliest and whose coefficients are taken at edge 13.
+
+The carrier path keeps its 19 cycles and the data path its 13, since no edge moves.
+
 Carrier latency
 ~~~~~~~~~~~~~~~
 
@@ -672,3 +771,62 @@ build applies to a copy of the sources. Against release 1.1 the macro differs in
 The sample ports, the pins and the outline do not change. The change adds 51 registers: the
 limit's shadow, bank and applied copy of 16 bits each, and the flag with its snapshot and its
 copy.
+
+Release 2.0
+-----------
+
+Release 2.0 recovers logic area in the top. It is a drop-in replacement for release 1.2: the
+ports, pins, outline, tile, register map and function are those of 1.2, bit- and cycle-exact at
+the ports, and ``ID`` still reads 0x50444D32. The drift alarm of 1.2 is part of the RTL, so the
+top is built from its own sources again. Two changes make the saving:
+
+* the shared array of the Jones tracker (Shared products, under Jones tracker and carrier unit);
+* the gradient of the LMS step is split at bit 8 of ``vy`` (Shared products), which keeps 80
+  flops between its two cycles where release 1.2 kept 322. ``beta`` keeps its edge.
+
+Size
+~~~~
+
+We count products in units of one 16 by 16 Booth product of eight digits. Release 1.2 builds
+16 for the inverse applied to the averages, 8 for the rotation, and 16 of five digits for the
+fold, which are 10 units. Release 2.0 builds the 16 of the array, so 18 units go. Synthesized on
+its own, the 1.2 tracker loses 7,490 cells when the 16 products of the first step are taken out,
+which is 468 cells a unit, so the products that go are worth about 8,400 cells. The gradient
+keeps the partial products of its four products of 19 by 19 bits. The operand multiplexers and
+the choice of the rotation's constant row add about 200 cells, and 172 flops go. From 70,658
+cells in 1.2 the estimate is about 62,300 cells. It is above the bar of 60,000, so the goal in the top's sign-off
+configuration is that bar. The estimate leaves out the adders of the rotation, which 1.2 formed
+after each pair of products and which the array forms inside its tree.
+
+Timing
+~~~~~~
+
+Every path through the array starts at a register, because the operand multiplexers sit at the
+inputs of ``p``, ``q``, the digits and the rotation rows. Before ``u`` the pair trees of 19 rows
+take six levels of 3:2 compressors and the merge two more, the depth of the 37-row trees of
+1.2. A pair of the fold's five-digit products in 1.2 had 13 rows and five levels, so the fold
+gains one level, about 30 ps at SS. The rotation loses the subtraction after its products, since
+its constant row enters the tree. Three paths are new:
+
+* the multiplexers at ``p`` and ``q`` end the averaging step of the estimator and the saturation
+  of ``beta``, about 25 ps at SS each;
+* the digits taken at ``u + 1`` come from the LMS result of that edge;
+* the gradient's second cycle forms products where 1.2 only added.
+
+Run 015's records give only the whole design's worst setup slack, +14.1 ps at SS after routing.
+The worst path of the top alone in run 009, which had the same tracker and carrier, was the
+fold, from ``inv_b_re`` to ``c21_re``, at +27.1 ps. We judged the paths at placement (run 022).
+With its addition in its own cycle the fold read -154 ps before repair, so its pairs are now
+registered as two rows and added in the launch cycle. The digits of the LMS result then led at
+-166 ps before repair, where 1.2's tracker had read about -160 ps (run 004), and the placed top
+read +4.4 ps after repair and Vt recovery. The routed top reads +42.7 ps at SS.
+
+Power
+~~~~~
+
+The array sees new operands in three cycles of four, where 1.2's rotation and fold each saw new
+operands once an update and the first step's array saw the small steps of the averages. The
+dynamic power of the array is therefore expected to rise about as much as the removed products
+save, and leakage falls with the cells. We claim no saving, so the power goal stays at 127.4 mW.
+In the cycle after ``u``, where the array has nothing to do, the averages stay selected, so it
+sees only their small step.

@@ -172,3 +172,15 @@ reason = "the register transfer already limits LOOP_AVG_SHIFT to 12, so this sec
 module = "pdm_tone_estimator"
 text = ["(avg_shift > 4'd12) ? 4'd12"]
 reason = "the register transfer already limits AVG_SHIFT to 12, so this second limit never acts"
+
+# RELEASE 2.0 GOALS
+# From the plan of the shared products (Release 2.0 in the specification), set before the first layout of
+# 2.0. The estimate from the product counts lies above 60,000 cells, so the bar is the revision's own, and
+# no power saving is claimed, since the shared array sees new operands in three cycles of four.
+[[goal]]
+figure = "synth_cells"
+max = 60000
+
+[[goal]]
+figure = "power_mw"
+max = 127.4

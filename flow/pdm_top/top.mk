@@ -8,9 +8,10 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_SDC := constraints/pdm_top_func.sdc
 TOP_SHIFT_SDC := constraints/pdm_top_shift.sdc
 TOP_RTL := rtl/pdm_pkg.sv $(filter-out rtl/pdm_pkg.sv $(wildcard rtl/pdm_tile*.sv),$(sort $(wildcard rtl/*.sv)))
-# The outline is fixed from the RTL freeze on. The utilization that it gives is measured, 52% at the freeze.
+# The outline is fixed from the RTL freeze on. The utilization that it gives is measured: 52% at the freeze, and
+# 50.1% with the shared products of release 2.0 (run 022).
 TOP_DIE := 571.968 96.660
-TOP_UTILIZATION := 0.52
+TOP_UTILIZATION := 0.501
 TOP_THREADS := 4
 
 # The tile's views from its own flow. A trial may name others on the command line.
@@ -308,10 +309,11 @@ top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$
 # FLOORPLAN CHECK
 # Utilization of both levels, channels, pin sides and orientations; TOP_CHECK_DEF may name a later DEF.
 TOP_CHECK_DEF ?= $(TOP_FLOORPLAN_DEF)
-# Floorplan figures at the RTL freeze (run 008): the tiles counted as solid macros, and the top's own
-# cells over the area that the tiles and SRAMs leave.
-TOP_SOLID_UTILIZATION := 0.786
-TOP_FREE_UTILIZATION := 0.457
+# Floorplan figures of release 2.0 (run 022): the tiles counted as solid macros, and the top's own cells
+# over the area that the tiles and SRAMs leave. The shared products of 2.0 left less logic on the fixed
+# outline than at the RTL freeze (78.6% and 45.7%, run 008), so the figures were taken again.
+TOP_SOLID_UTILIZATION := 0.760
+TOP_FREE_UTILIZATION := 0.390
 TOP_CHECK := $(PYTHON) scripts/report_utilization_top.py --tile-def $(TOP_TILE_DEF) \
 	$(foreach lef,$(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) \
 	--die $(TOP_DIE) --utilization $(TOP_UTILIZATION) --tile-utilization $(TILE_UTILIZATION) \
