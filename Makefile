@@ -448,6 +448,24 @@ check-gds-dates-bad-input:
 		|| { cat $(CHECKS_BUILD)/gds_dates_bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
+# PIN TABLES
+# The final top's signal and supply pins as the integration notes publish them.
+PIN_CHECK := $(PYTHON) scripts/check_pin_tables.py --notes doc/integration.rst
+
+.PHONY: check-pins-top check-pins-top-bad-input
+check-pins-top: $(CHECKED_TOP_DEF)
+	$(PIN_CHECK) --def $(CHECKED_TOP_DEF)
+
+# The check must refuse the final top with in_valid moved 10 um along the south edge, and for that reason.
+check-pins-top-bad-input: $(CHECKED_TOP_DEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@sed 's/^\(        + FIXED ( \)291420 42\( ) N ;\)$$/\1301420 42\2/' $(CHECKED_TOP_DEF) > $(CHECKS_BUILD)/pins_moved.def
+	@if $(PIN_CHECK) --def $(CHECKS_BUILD)/pins_moved.def > $(CHECKS_BUILD)/pins_bad_input.log 2>&1; then \
+		cat $(CHECKS_BUILD)/pins_bad_input.log; echo "the check passed a top with in_valid moved"; exit 1; fi
+	@grep -F "FAIL signal pins: 1 rows differ from doc/integration.rst, first: south  in_valid" $(CHECKS_BUILD)/pins_bad_input.log \
+		|| { cat $(CHECKS_BUILD)/pins_bad_input.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
 .PHONY: four-state four-state-netlist four-state-final four-state-final-bad-input four-state-bad-input scan-shift-tile \
 	scan-shift-bad-input
 

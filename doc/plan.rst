@@ -740,8 +740,9 @@ low until the chains are stitched.
 
 The macro has 48 chains. Chains 0 to 39 are the tiles' own, five in each tile, and run from the
 top's ``scan_in`` ports through the tile and back out through ``scan_out``. Chains 40 to 47 hold the
-top's own 6,439 flops and are stitched by location after global placement: chains 40 to 46 take the
-6,255 flops of ``clk`` (891 to 894 each) and chain 47 the 184 flops of ``hclk``. The functional
+top's own flops and are stitched by location after global placement. In release 2.0 they are 6,322:
+chains 40 to 46 take the 6,105 flops of ``clk`` (867 to 873 each) and chain 47 the 217 flops of
+``hclk`` (run 022). The functional
 constraints hold each scan port to half of its own chain's clock period.
 
 RTL freeze

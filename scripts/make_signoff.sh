@@ -66,6 +66,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
     step equiv-final-top equiv-final-top make "${make_args[@]}" equiv-final-top
     step gds-dates gds-dates make "${make_args[@]}" check-gds-dates
     step top-floorplan floorplan-top make "${make_args[@]}" check-floorplan-top
+    step top-pins pins-top make "${make_args[@]}" check-pins-top
     step top-vt vt-top make "${make_args[@]}" check-vt-top
     step top-scan-shift scan-shift-top make "${make_args[@]}" scan-shift-top
     step four-state four-state-final make "${make_args[@]}" four-state-final

@@ -80,6 +80,28 @@ repair_timing -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOL
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) -skip_vt_swap -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every data input and its logic. The flow's port buffering leaves out
+# rst_n, whose loads are the two reset synchronizers, and on the 2.0 placement the hold buffer that
+# stood there went with the setup repair (run 022). An input whose loads include no buffer gets one here.
+set buffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [lsearch -exact {clk hclk} [$net getName]] >= 0} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set buffers 0
+  foreach load $loads {
+    if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} { incr buffers }
+  }
+  if {$buffers > 0} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
+  incr buffered
+}
+puts "port buffers: $buffered inputs buffered"
+
 detailed_placement
 check_placement
 global_route -end_incremental
