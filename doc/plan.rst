@@ -576,6 +576,7 @@ tile, synthesized         13,716         1,583 registers, every register kept   
 tile, routed              15,305         with scan flops, tree, port and hold buffers  005
 top's own logic           70,330         6,439 registers and the eight SRAMs           008
 top's own logic           69,463         as the size check counts them                 009
+top's own logic, 2.0      58,751         synthesized with the shared products          023
 whole macro, synthesized  about 180,000  eight tiles and the top                       005, 008
 ========================  =============  ============================================  ========
 

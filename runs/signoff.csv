@@ -15,20 +15,20 @@ pdm_tile,timed_endpoints,7141
 pdm_tile,wire_length_um,82501.2
 pdm_top,bench_latency_cycles,13
 pdm_top,bench_samples_per_cycle,16
-pdm_top,cell_area_um2,11306.2
+pdm_top,cell_area_um2,9961.48
 pdm_top,core_area_um2,53488.4
 pdm_top,die_area_um2,55286.4
-pdm_top,excepted_endpoints,1316
+pdm_top,excepted_endpoints,1384
 pdm_top,exceptions,37
-pdm_top,hold_slack_ns,0.010769
+pdm_top,hold_slack_ns,0.010287
 pdm_top,max_delays_ns,9.8665
 pdm_top,period_ns,0.941
-pdm_top,power_mw,127.378
-pdm_top,setup_slack_ns,0.014116
-pdm_top,synth_cells,70314
+pdm_top,power_mw,127.244
+pdm_top,setup_slack_ns,0.041527
+pdm_top,synth_cells,58751
 pdm_top,throughput_gsps,17.0032
-pdm_top,timed_endpoints,31519
-pdm_top,wire_length_um,580941
+pdm_top,timed_endpoints,30999
+pdm_top,wire_length_um,500900
 pdm_top-eco,bench_latency_cycles,13
 pdm_top-eco,bench_samples_per_cycle,16
 pdm_top-eco,cell_area_um2,11353.7
