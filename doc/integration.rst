@@ -8,16 +8,38 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-These notes describe release 1.2, the release 1.1 macro with a drift alarm added by an ECO on
-its routed database. Both levels of 1.1 passed the sign-off command's every check and every check
-of the project's own from one ``make signoff`` run on a clean checkout (run 015). Release 1.2
-comes from one such run as well (run 018), which rebuilt the 1.1 databases byte for byte and then
-applied the ECO. Figures of the top name run 018 where the ECO could change them. Run 020 repeated
-that run from an empty build with every check of the project's own passing, including the proof
-of the final netlist against the patched RTL, and gave the same figures.
+These notes describe release 2.0, which shares the Jones tracker's products over its four-edge
+update and is otherwise release 1.2: the same pins, outline, tile, register map and function. Both
+levels of 2.0 pass the sign-off command and every check of the project's own but one, from one
+``make signoff`` run on a clean checkout (run 023). Figures of the top name run 023 where 2.0
+changes them, and otherwise the run that measured them.
+
+Release 2.0
+-----------
+
+Nothing changes at the pins: the pin tables below, written again from run 023's final DEF,
+equal those of release 1.2 word for word (``make check-pins-top``), and the LEF keeps its size
+and pins. What differs is inside:
+
+===============================  ===============================  ===============================
+item                             release 1.2                      release 2.0
+===============================  ===============================  ===============================
+top's own cells, synthesized     70,658                           58,751
+top cells, final layout          92,440                           78,571
+power at the workload            127.47 mW                        127.24 mW
+top's own flops, scan chains     6,490                            6,322, chains 40 to 46 of 867
+                                                                  to 873 flops
+timing models                    run 020's final layout           run 023's final layout, which
+                                                                  ``make views`` writes again
+static drop, VDD / VSS           1.05% / 1.16%                    1.22% / 1.20%
+===============================  ===============================  ===============================
+
+The Liberty models of 2.0 come from a new layout, so their arcs differ from 1.2's by the few ps
+that the port paths moved. Firmware sees no difference, since registers, ``ID`` and function are
+those of 1.2.
 
 Release 1.2
------------
+~~~~~~~~~~~
 
 Firmware tells the releases apart by ``ID``. A release 1.1 macro ignores writes to 0x18 and reads
 0 there and in ``STATUS[20]``, so firmware of 1.2 can run on 1.1 without the alarm.
@@ -66,7 +88,8 @@ Pins
 
 Signal pins are 24 nm wide and sit on the die edge. The table below and the supply table under
 Power are written by ``scripts/pin_table.py`` from the final DEF of run 015, whose pins release 1.2
-keeps exactly (sign-off's frozen check, run 018)
+keeps exactly (sign-off's frozen check, run 018), and release 2.0 as well (the same tables from run
+023's final DEF, ``make check-pins-top``)
 (``python3 scripts/pin_table.py build/pdm_top/final/pdm_top.def``, with ``--supply`` for the
 second). Positions run along the edge, x on the south and north edges and y on the west edge.
 
@@ -118,27 +141,26 @@ port      func              shift           setup uncertainty  hold uncertainty
 In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
 
 The arrivals below are counted from the clock pins and taken midway between the early and the
-late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 018).
-The tiles' own insertion delay, from their clock pin to their registers, adds 182 ps at SS and
-93 ps at FF (the tile's sign-off, run 015; the tile of run 018 is the same layout), so the tiles'
-registers land with the centre's.
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 023).
+The tiles' own insertion delay, from their clock pin to their registers, adds 173 ps at SS and
+90 ps at FF (the tile's view, run 023, the layout of run 015), so the tiles' registers land with
+the centre's.
 
 ==========================  ================  ================
 pins                        SS (ps)           FF (ps)
 ==========================  ================  ================
-``clk`` registers (6,273)   554.4 to 584.9    306.5 to 336.1
-``clk`` port registers      560.9 to 582.5    310.9 to 335.3
-tile clock pins (8)         374.9 to 388.8    214.3 to 226.3
-SRAM clock pins (8 SRAMs)   440.6 to 622.7    255.0 to 345.5
-``hclk`` registers (217)    352.0 to 363.8    197.2 to 209.2
+``clk`` registers (6,105)   570.8 to 594.2    318.1 to 335.3
+``clk`` port registers      574.0 to 586.1    318.7 to 332.5
+tile clock pins (8)         384.1 to 392.3    219.5 to 228.5
+SRAM clock pins (8 SRAMs)   622.4 to 632.9    342.5 to 350.7
+``hclk`` registers (217)    309.6 to 320.3    170.3 to 179.5
 ==========================  ================  ================
 
-The tile clock pins spread over 13.9 ps at SS and 12.0 ps at FF, against 25 ps; the buffers
-that drive the four west tiles' pins are SLVT, which brings those pins level with the east
-tiles'. The spread at the ``clk`` port registers is 15.2 ps at SS and 14.0 ps at FF from their
-mean, against 47 ps. The worst slew at a register's clock pin is 46.8 ps at SS, at one of the
-ECO's bank flops, which hang 11 to 14 um from their leaf buffer (38.3 ps in 1.1). The clock
-network draws 3.85 mW at SS and 6.43 mW at FF (run 018).
+The tile clock pins spread over 8.3 ps at SS and 9.0 ps at FF, against 25 ps; the buffers that
+drive the four west tiles' pins are SLVT, which brings those pins level with the east tiles'. The
+spread at the ``clk`` port registers is 8.4 ps at SS and 8.7 ps at FF from their mean, against
+47 ps. The worst slew at a register's clock pin is 40.3 ps at SS. The clock network draws 3.28 mW
+at SS and 5.47 mW at FF (run 023).
 
 Port budgets
 ------------
@@ -233,8 +255,8 @@ VSS  M9     79      2.00        7.2         5.35 to 566.95     1.34 to 95.32
 
 The supply is 0.7 V at TT, 0.63 V at SS and 0.77 V at FF, the kit's corners. The macro's power
 at the sustained workload, its share in the tiles and SRAMs and the drop are given in the
-README's tables of results: 127.5 mW for release 1.2, 91.3 mW of it in the tiles and SRAMs (run
-018). Each tile counts with the power of its own run and each
+README's tables of results: 127.24 mW for release 2.0, 91.4 mW of it in the tiles and SRAMs (run
+023), against 127.47 mW for release 1.2. Each tile counts with the power of its own run and each
 SRAM with the assumed 2 mW.
 
 Supply model
@@ -256,19 +278,19 @@ Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid
 rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
 rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
 2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
-final layouts sign-off reads (release 1.2, run 018, and for the least feed release 1.1, run
-015):
+final layout of release 2.0 sign-off reads (run 023):
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``
 =====================================================  ========  ========
-every group, both rows (``signoff/pdm_top_eco.toml``)  1.05%     1.16%
-every second group of each row, both rows              1.69%     1.75%
+every group, both rows (``signoff/pdm_top.toml``)      1.22%     1.20%
+every second group of each row, both rows              1.74%     1.89%
 (``signoff/pdm_top_sparse_feed.toml``, drop only)
 =====================================================  ========  ========
 
-Both rows are needed. In a trial of our own on the same layout, every second ``VSS`` group taken
-from the north row alone read 3.11%.
+Release 1.2 read 1.05% and 1.16% with every group (run 018), and release 1.1 1.69% and 1.75% with
+the least feed (run 015). Both rows are needed. In a trial of our own on release 1.1's layout,
+every second ``VSS`` group taken from the north row alone read 3.11%.
 The centre block and its SRAMs draw about 2.7 W/mm2. The 3% limit of
 the specification is shared as 2% at the top and 1% in the tile.
 
@@ -285,22 +307,17 @@ chains     clock   flops each    polarity             path
 =========  ======  ============  ===================  ===============================
 0 to 39    clk     317 or 315    inverting            ``scan_in[5k+c]`` through chain
                                                       ``c`` of tile ``k``
-40 to 42   clk     894           not inverting        top's own flops
-43         clk     907           inverting            top's own flops
-44         clk     899           inverting            top's own flops
-45         clk     894           not inverting        top's own flops
-46         clk     891           inverting            top's own flops
+40 to 45   clk     873           inverting            top's own flops
+46         clk     867           inverting            top's own flops
 47         hclk    217           inverting            top's own flops on ``hclk``
 =========  ======  ============  ===================  ===============================
 
 Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
-location after placement, so their lengths and polarity belong to one layout, and the scan check
-reads them again from every build. The ECO of release 1.2 put each of its 51 flops on the chain of
-its clock's nearest flop, ahead of that flop, which lengthened chains 43, 44 and 47 by 13, 5 and
-33 flops and, since a scan flop passes its output inverted, made the three inverting. The longest
-chain takes 907 shift cycles, 4.54 us at 200 MHz. ``make scan-shift-top`` shifted all 48 chains of
-the final netlist in 971 cycles with no failure (run 018). Capture uses the same clocks with ``scan_en`` at 0. No separate
-capture mode is constrained, and no test patterns or fault coverage were produced.
+location after placement, so their lengths belong to one layout, and the scan check reads them
+again from every build. The longest chain takes 873 shift cycles, 4.37 us at 200 MHz.
+``make scan-shift-top`` shifted all 48 chains of the final netlist with no failure (run 023).
+Capture uses the same clocks with ``scan_en`` at 0. No separate capture mode is constrained, and
+no test patterns or fault coverage were produced.
 
 Views
 -----
@@ -348,25 +365,27 @@ replaces them:
 * The feed of the supply is assumed, as the Supply model above describes.
 * The power figure comes from activity without cell delays, so glitch power is left out.
 * Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
-  tile copy's own parasitics, confirmed the result with +14.1 ps of setup at SS in ``func`` and
-  +10.7 ps of hold at FF in both modes (run 018).
+  tile copy's own parasitics, confirmed the result with +19.0 ps of setup at SS in ``func``,
+  inside a tile, and +10.3 ps of hold at FF in both modes (run 023).
 
 The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
-traced metal to the cells' pins without extracting devices (run 018).
+traced metal to the cells' pins without extracting devices (run 023).
 
 Open
 ----
 
 * The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
   which lost on insertion delay, clock power and tile-pin skew (run 011).
-* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,496 markers in 15 rules
-  that stock blocks break too, which sign-off does not judge (run 018).
-* Sign-off's proof of the final netlist against the patched RTL left 1,063 of 24,481 compare
-  points, in the aligner's products among others, resting on 20,000 random cycles (run 018; 857
-  in run 020). The project's own two proofs, through a synthesis of the patched RTL that keeps
-  the 1.1 structure, prove the same netlist equal to the patched RTL in full (run 020).
-* Every mutant of sign-off's draw that survives has a proof: one of the top is proved unable to
-  act after the minimum reset and one in operation (run 017). The tile's three, which drop the
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,065 markers in 15 rules
+  that stock blocks break too, which sign-off does not judge (run 023).
+* Sign-off's proof of the final netlist against the RTL left 542 of 23,977 compare points, in
+  the aligner's products among others, resting on 20,000 random cycles (run 023). The project's
+  own two proofs, through the top's synthesized netlist, prove the final netlist equal to the RTL
+  in full (run 023).
+* Of the top's mutants that the bench leaves, mutant 11 is proved unable to act in operation.
+  Mutant 96, the reset of the update pipeline stuck at 0, has no proof on the 2.0 RTL, and
+  mutant 29, in the shared array's merge, can act where the tone's averages and the inverse are
+  both near full scale, which no bench run drives (run 023). The tile's three, which drop the
   tile's mask of its registered reset by ``test_mode``, are caught by the testbench's
   ``test_mode`` run.
 * The functional SDC cuts setup from the ``scan_in`` ports to the tiles' ``scan_in`` pins, which

@@ -58,6 +58,10 @@ mutants caught, all / control          85% / 70%              96.7% / 95%      9
 rtl check points on random cycles                             857 of 24,481    542 of 23,977
 =====================================  =====================  ===============  ===============
 
+With the least feed that the specification allows, every second group of each row
+(``signoff/pdm_top_sparse_feed.toml``, ``--only ir`` on this run's build, after it), sign-off reads
+1.74% on VDD and 1.89% on VSS, against 2% (1.69% and 1.75% for release 1.1, run 015).
+
 Of the power, the tiles and SRAMs draw 91.36 mW as in 1.2, leakage is 0.19 mW and the clock
 network 3.75 mW at TT. The top's own logic draws about 0.2 mW less than in 1.2.
 
