@@ -22,3 +22,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 021,2026-12-26,both,release,14.1,0.0,10.7,0,0,92440,11353.7,"release 1.2 on run 020's databases with its records (commit 18498f1, sources as 95a88e3): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top-eco (31 checks), every figure as recorded; every own check passes and signoff/pending is empty"
 022,2026-12-26,top,final,42.7,0.0,11.1,0,0,78570,9961.4,"release 2.0: shared products of the tracker in six RTL versions through synthesis and placement (runs/022-release-2.0-shared-products.rst); version 6 at 58,767 synthesized cells taken to the final database by the flow, +42.7 ps setup at SS and +11.1 ps hold at FF in the flow's reports; its own sign-off run found rst_n without a port buffer"
 023,2026-12-26,both,signoff,41.5,0.0,10.3,0,0,78571,9961.5,"release 2.0: make signoff from an empty build at 989c265 in 80 minutes; tile byte-identical to run 015; SIGNOFF PASS on pdm_tile (26 checks) and pdm_top (28 checks) with both 2.0 goals met (58,751 synthesized cells, 127.24 mW); every own check passes but mutant-proof, which signoff/pending lists with mutant 29: MAKE SIGNOFF PASSED"
+024,2026-12-26,both,release,41.5,0.0,10.3,0,0,78571,9961.5,"release 2.0 on run 023's databases with its records (checkout of 63da3e7 beside the locked files, sources as 989c265): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), lock compared, every figure as recorded, both 2.0 goals met; mutant 96's proof and mutant 29 stay open in signoff/pending"
