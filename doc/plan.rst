@@ -820,7 +820,7 @@ The worst path of the top alone in run 009, which had the same tracker and carri
 fold, from ``inv_b_re`` to ``c21_re``, at +27.1 ps. We judged the paths at placement (run 022).
 With its addition in its own cycle the fold read -154 ps before repair, so its pairs are now
 registered as two rows and added in the launch cycle. The digits of the LMS result then led at
--166 ps before repair, where 1.2's tracker had read about -160 ps (run 004), and the placed top
+-166 ps before repair, where 1.2's tracker had read about -160 ps (run 006), and the placed top
 read +4.4 ps after repair and Vt recovery. The routed top reads +42.7 ps at SS.
 
 Power

@@ -39,7 +39,7 @@ A first array with its multiplexer at the array's inputs missed by 110 ps in the
 the rotation through the select, and was not placed. In version 4 the fold led before repair at
 -154 ps on ``c12_re``, as the review of the plan had foreseen, and the repair reached +45 ps only
 with so many SLVT cells that Vt recovery stopped at 24.6% against the flow's 23%. Registering the
-fold's pairs as two rows (version 5) moved the lead to the digits taken from the LMS result,
+fold's pairs as two rows (version 5) moved the worst path to the digits taken from the LMS result,
 whose recoder followed the saturation. Version 6 recodes them from the product beside its range
 check, and Vt recovery then reached 22.8% with +4.4 ps. Splits of the gradient at bit 6 and bit
 10 were synthesized beside bit 8 and missed by 95 and 82 ps, on the second and the first cycle.
