@@ -2,8 +2,10 @@ import random
 
 # PAIR TREES OF THE SHARED ARRAY
 # A bit-exact copy of pdm_jones_tracker's product rows, compressor tree and merge, with mutant 29 of
-# the 2.0 mutation run: bit 31 of the and of pair 2's two rows stuck at 0 in the merge into y_re.
+# the 2.0 mutation run: in the merge into y_re, bit 4 of pair 2's carry row stuck at 0 at the and of
+# its two rows, which sign-off's report names as pin B, bit 4 of 32.
 W=33; M=(1<<W)-1
+MUTANT_BIT=4
 def recode(v, width=20):
     v &= (1<<width)-1
     bits = v<<1
@@ -65,7 +67,7 @@ def merge(low, high, mutant=False):
     ls,lc=low; hs,hc=high
     s=ls^lc^hs
     andlc = ls&lc
-    if mutant: andlc &= ~(1<<31)
+    if mutant: andlc &= ~(1<<MUTANT_BIT)
     c=((andlc|(ls&hs)|(lc&hs))<<1)&M
     top=hc
     return (s^c^top), (((s&c)|(s&top)|(c&top))<<1)&M
@@ -84,28 +86,18 @@ for t in range(N):
     # check correctness
     val=(ls+lc)&M; exp=(ar*qr+ai*qi)&M
     assert val==exp, (ar,qr,ai,qi)
-    if (ls>>31)&1 and (lc>>31)&1 and not (hs>>31)&1: acts+=1
+    if (ls>>MUTANT_BIT)&1 and (lc>>MUTANT_BIT)&1: acts+=1
     o=merge(p2,p6); m=merge(p2,p6,True)
     vo=((o[0]+o[1])&M)>>14; vm=((m[0]+m[1])&M)>>14
     if vo!=vm: diff+=1
 print("condition", acts, "vy differs", diff, "of", N)
-random.seed(2)
-found=[]
-for t in range(400000):
-    ar,ai,br,bi = s16(),s16(),s16(),s16()
-    qr,qi,pr,pi = s16(),s16(),s16(),s16()
-    p2=pair(recode(ar),qr,0,recode(ai),qi,0,EXT); p6=pair(recode(br),pr,1,recode(bi),pi,1,EXT)
-    if (p2[0]>>31)&1 and (p2[1]>>31)&1 and not (p6[0]>>31)&1:
-        found.append((ar,ai,qr,qi,br,bi,pr,pi, ar*qr+ai*qi, -(br*pr+bi*pi)))
-print(len(found))
-import statistics
-for f in found[:8]: print(f)
-print("min |pair2|", min(abs(f[8]) for f in found), "min max|q|", min(max(abs(f[2]),abs(f[3])) for f in found), "min max|a|", min(max(abs(f[0]),abs(f[1])) for f in found))
-# bounded case: |q| <= 4096 (typical averages) and unitary-ish a,b (|a|,|b| <= 16384)
-cnt=0
-for t in range(300000):
-    ar,ai,br,bi=[random.randint(-16384,16384) for _ in range(4)]
-    qr,qi,pr,pi=[random.randint(-4096,4096) for _ in range(4)]
-    p2=pair(recode(ar),qr,0,recode(ai),qi,0,EXT); p6=pair(recode(br),pr,1,recode(bi),pi,1,EXT)
-    if (p2[0]>>31)&1 and (p2[1]>>31)&1 and not (p6[0]>>31)&1: cnt+=1
-print("bounded hits", cnt)
+
+# The sum loses 32 when both rows carry bit 4, which moves vy only where the true sum lies less than 32
+# above a multiple of 2**14. With a = (1, 0) the low digits of a are zero and the bit never carries.
+hits=0
+for t in range(20000):
+    br,bi=[random.randint(-16384,16384) for _ in range(2)]
+    qr,qi,pr,pi=[s16() for _ in range(4)]
+    p2=pair(recode(16384),qr,0,recode(0),qi,0,EXT)
+    if (p2[0]>>MUTANT_BIT)&1 and (p2[1]>>MUTANT_BIT)&1: hits+=1
+print("a = (1, 0): bit", MUTANT_BIT, "carried in both rows", hits, "of 20000")
