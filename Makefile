@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PYTHON ?= python3
+# A Python with the layout viewer's module, for pictures
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 include tools/sim.mk
@@ -44,7 +46,7 @@ TILE_CONFIG := $(TILE_FLOW)/config.mk
 # Scripts of the stages through placement. The checks, the netlist writer and the later stages read the placed
 # tile and change nothing in it.
 TILE_FLOW_SCRIPTS := $(addprefix $(TILE_FLOW)/,pdn.tcl picture.tcl pins.tcl report_place.tcl scan_stitch.tcl \
-	scan_swap.tcl tapcell.tcl write_def.tcl)
+	scan_swap.tcl spare_clusters.tcl tapcell.tcl write_def.tcl) flow/common/spares.tcl
 # The outline is fixed from the RTL freeze on. The utilization that it gives is measured, 58% at the freeze.
 TILE_DIE := 45.846 81.810
 TILE_UTILIZATION := 0.58
@@ -68,7 +70,8 @@ TILE_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLO
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile signoff-tile abstract-tile \
 	equiv-tile equiv-place-tile check-place-tile check-place-bad-input check-floorplan-tile check-floorplan-bad-input \
-	check-vt-tile check-vt-bad-input check-tile-unchanged check-tile-unchanged-bad-input clean-tile
+	check-vt-tile check-vt-bad-input check-spares-tile check-spares-bad-input check-pins-tile check-pins-tile-bad-input \
+	clean-tile
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -275,30 +278,49 @@ check-vt-bad-input: $(TILE_FINAL_DEF)
 		|| { cat $(TILE_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
-# TILE AS SIGNED OFF
-# The tile is unchanged since release 1.1, so its final DEF and netlist must match run 015's checksums.
-TILE_SIGNED_SUMS := runs/015-final.sha256
+# SPARE CELLS
+# Clusters of spare cells on the final DEF by region and cell type, against the plan.
+SPARE_CHECK := $(PYTHON) scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TILE_SPARE_PLAN := --clusters core=8 --reach 30
+SPARES_BAD := $(TILE_BUILD)/spares_bad_input
 
-# Sums of the DEF and netlist in a folder: $(call tile_sums,FOLDER,LIST)
-tile_sums = grep -E '  $(TILE_BUILD)/final/$(TILE)\.(def|v)$$' $(TILE_SIGNED_SUMS) | sed 's|  $(TILE_BUILD)/final/|  $(1)/|' > $(2); \
-	test "$$(wc -l < $(2))" = 2 || { echo "$(TILE_SIGNED_SUMS) lists no DEF and netlist of the tile"; exit 1; }; \
-	sha256sum --check --strict $(2)
+check-spares-tile: $(TILE_FINAL_DEF)
+	$(SPARE_CHECK) $(TILE_SPARE_PLAN) --def $(TILE_FINAL_DEF)
 
-check-tile-unchanged: $(TILE_FINAL_DEF)
-	@$(call tile_sums,$(TILE_BUILD)/final,$(TILE_BUILD)/final/signed.sha256)
+# The check must refuse the placed tile with one cluster missing, with one spare input off its tie and with
+# one spare output on a net, each for its reason.
+check-spares-bad-input: $(TILE_PLACED)
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@for fault in missing untied driving; do \
+		$(PYTHON) tests/cases/break_spares.py --def $(TILE_PLACED_DEF) --cluster lane0_tone --fault $$fault \
+			--output $(SPARES_BAD)/$$fault.def || exit 1; \
+		if $(SPARE_CHECK) $(TILE_SPARE_PLAN) --def $(SPARES_BAD)/$$fault.def > $(SPARES_BAD)/$$fault.log 2>&1; then \
+			cat $(SPARES_BAD)/$$fault.log; echo "the check passed a tile with a spare cluster $$fault"; exit 1; fi; \
+	done
+	@grep -Fx "FAIL plan/core: 7 whole clusters in the region, 8 planned" $(SPARES_BAD)/missing.log \
+		&& grep -Fx "FAIL cluster/lane0_tone/inputs: inputs off the tie: ['spare_lane0_tone_nand20/A']" $(SPARES_BAD)/untied.log \
+		&& grep -F "FAIL cluster/lane0_tone/outputs: outputs on a net: ['spare_lane0_tone_nand20/Y on" $(SPARES_BAD)/driving.log \
+		|| { cat $(SPARES_BAD)/*.log; echo "the check failed for another reason"; exit 1; }
+	@echo "refused as expected"
 
-# The check must refuse the tile with one RVT cell of its netlist made LVT, and for that reason.
-TILE_SUMS_BAD := $(TILE_BUILD)/unchanged_bad_input
+# TILE PINS
+# The final tile's pins and its LEF abstract give the tables that the integration notes publish.
+TILE_PIN_CHECK := $(PYTHON) scripts/check_pin_tables.py --notes doc/integration.rst
 
-check-tile-unchanged-bad-input: $(TILE_FINAL_DEF)
-	@rm -rf $(TILE_SUMS_BAD) && mkdir -p $(TILE_SUMS_BAD)
-	@cp $(TILE_FINAL_DEF) $(TILE_SUMS_BAD)/
-	@sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_L /' $(TILE_BUILD)/final/$(TILE).v > $(TILE_SUMS_BAD)/$(TILE).v
-	@! cmp -s $(TILE_BUILD)/final/$(TILE).v $(TILE_SUMS_BAD)/$(TILE).v || { echo "no cell was changed"; exit 1; }
-	@if ($(call tile_sums,$(TILE_SUMS_BAD),$(TILE_SUMS_BAD)/signed.sha256)) > $(TILE_SUMS_BAD).log 2>&1; then \
-		cat $(TILE_SUMS_BAD).log; echo "the check passed a tile with a cell changed"; exit 1; fi
-	@grep -Fx "$(TILE_SUMS_BAD)/$(TILE).v: FAILED" $(TILE_SUMS_BAD).log && grep -Fx "$(TILE_SUMS_BAD)/$(TILE).def: OK" $(TILE_SUMS_BAD).log \
-		|| { cat $(TILE_SUMS_BAD).log; echo "the check failed for another reason"; exit 1; }
+check-pins-tile: $(TILE_FINAL_DEF) $(TILE_BUILD)/abstract/$(TILE).lef
+	$(TILE_PIN_CHECK) --def $(TILE_FINAL_DEF)
+	$(TILE_PIN_CHECK) --lef $(TILE_BUILD)/abstract/$(TILE).lef
+
+# The check must refuse the tile's LEF with clk moved 1 um along the south edge, and for that reason.
+check-pins-tile-bad-input: $(TILE_BUILD)/abstract/$(TILE).lef
+	@mkdir -p $(TILE_BUILD)/pins_bad_input
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
+		$(TILE_BUILD)/abstract/$(TILE).lef > $(TILE_BUILD)/pins_bad_input/$(TILE).lef
+	@if $(TILE_PIN_CHECK) --lef $(TILE_BUILD)/pins_bad_input/$(TILE).lef > $(TILE_BUILD)/pins_bad_input/check.log 2>&1; then \
+		cat $(TILE_BUILD)/pins_bad_input/check.log; echo "the check passed a tile with clk moved"; exit 1; fi
+	@grep -F "FAIL signal pins: 1 rows differ from doc/integration.rst, first: south  clk" $(TILE_BUILD)/pins_bad_input/check.log \
+		|| { cat $(TILE_BUILD)/pins_bad_input/check.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
 # SIGN-OFF
@@ -332,6 +354,22 @@ $(TILE_ABSTRACT): $(TILE_BUILD)/abstract-$(ABSTRACT_CORNER).sha
 		TILE_LIBERTY='$(tile_liberty_$(ABSTRACT_CORNER))' \
 		$(PNR_BATCH) $(TILE_FLOW)/abstract.tcl > $(@D)/$(ABSTRACT_CORNER).log 2>&1 \
 		|| { tail -20 $(@D)/$(ABSTRACT_CORNER).log; exit 1; }
+
+# SYNTHESIS VIEW FOR THE TOP
+# The top is synthesized against the slow view of the tile without spares, which is release 2.0's tile,
+# so that the top's logic stays that of 2.0 cell for cell. Layout and sign-off time the top against the
+# views of the tile with its spares.
+TILE_BUDGET_BUILD := build/pdm_tile_budget
+TILE_BUDGET_LIB := $(TILE_BUDGET_BUILD)/abstract/$(TILE)_slow.lib
+
+.PHONY: tile-budget-view
+tile-budget-view:
+	SPARE_CLUSTERS_TCL= $(MAKE) --no-print-directory abstract-tile ABSTRACT_CORNER=slow TILE_BUILD=$(TILE_BUDGET_BUILD) \
+		TILE_BUDGET_RUN=1
+
+ifneq ($(TILE_BUDGET_RUN),1)
+$(TILE_BUDGET_LIB): tile-budget-view
+endif
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL.
@@ -585,7 +623,7 @@ CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) 
 # each lane on at most four threads.
 CI_FUNCTION_STEPS := tile-function top-function
 CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
-	equiv-place-tile tile-early tile-views top-synth top-early
+	spares-bad-input equiv-place-tile tile-early tile-views top-synth top-early
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS))
 
@@ -621,6 +659,7 @@ ci-tile-placed-check: check-place-tile
 ci-tile-placed-bad-input: check-place-bad-input
 ci-floorplan-check: check-floorplan-tile
 ci-floorplan-bad-input: check-floorplan-bad-input
+ci-spares-bad-input: check-spares-bad-input
 ci-equiv-place-tile: equiv-place-tile
 ci-top-synth: synth-top
 

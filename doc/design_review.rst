@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before any design work, again later from the requirements alone, and a
 third time after the size plan, the outline, the power grid and the clock structure changed at
 and after RTL freeze. The plan of release 2.0, the shared products of the Jones tracker, was
-reviewed from the requirements and the plan alone before its layout. Each row gives the failing
-case that the review worked through, its severity, what changed and the test or run that covers
-it. Rows R1 to R12 come from the first review, S1 to S4 from the second, S5 to S7 from the third
-and T1 to T5 from the review of release 2.0.
+reviewed from the requirements and the plan alone before its layout, and so was the plan of the
+spare cells of release 2.1. Each row gives the failing case that the review worked through, its
+severity, what changed and the test or run that covers it. Rows R1 to R12 come from the first
+review, S1 to S4 from the second, S5 to S7 from the third, T1 to T5 from the review of release
+2.0 and U1 to U5 from the review of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,53 @@ and T1 to T5 from the review of release 2.0.
        at edge 8 at the earliest and the first coefficients at edge 13.
      - Bench runs ``reset_transfer``, ``reset_traffic`` and ``test_mode``, bit-exact against the
        model, and four-state simulation of the RTL and of the final netlists
+   * - U1
+     - The plan put one north cluster over each third of the strip, so a port could lie 95 um from
+       its cluster, and any fix there adds 300 to 400 ps at SS. A held output would need a clock
+       leaf at least 83 um away, 12.7 fF that moves every sink of that leaf by up to 21 ps. The
+       plan bounded the distance to a cluster only in the tile.
+     - high
+     - A reach of 30 um in the tile and 40 um at the top bounds the distance from every flop to
+       its nearest cluster, and the flow adds clusters at the farthest flop until it holds. Held
+       or gated outputs are made in the tiles' clusters on the output rounding, within the tile's
+       reach. The north strip keeps three clusters, because a trial with one over each tile's
+       ports crowded the port buffers and needed more SLVT than the cap at placement (run 025).
+     - ``check-spares-tile`` and ``check-spares-top`` on the final DEFs, with their reach items
+   * - U2
+     - The rule for a used spare flop named the nearest leaf of its domain and the nearest chain.
+       That can be a gated leaf, on which the register loads only while the gate is on, or a chain
+       of the other clock, which breaks the rule that chains stay within one domain.
+     - high
+     - The flop joins a leaf that no clock gate drives, or a gated leaf whose enable covers every
+       cycle in which it must load, and a chain of its own domain that then does not end on a
+       synchronizer's first stage. Its chain neighbour sits on the same or an adjacent leaf,
+       since hold at FF leaves 23 ps for their skew.
+     - Specification (Spare cells, Connection). No fix uses a spare in 2.1, so the rule is first
+       exercised by the metal-only release, with scan shift and sign-off on its layout
+   * - U3
+     - The plan gave no setup slack that a fix needs. At the reach of 30 um a fix adds 96 to
+       131 ps at SS, and at 40 um 128 to 169 ps.
+     - medium
+     - The specification gives the added delay at the reach of each level for each class and the
+       slack that a fix needs, about 130 ps in the tile and 170 ps at the top.
+     - Specification (Spare cells, Reach), from the kit's Liberty tables and wire RC
+   * - U4
+     - The plan raised the floorplan check's reference figures by the spares' area, which would
+       relax a frozen bar, and gave 0.10 points where the top's own spares add 0.25 points to its
+       own cells over the area that the tiles and SRAMs leave.
+     - medium
+     - The top's floorplan figures are taken at the floorplan, before any spare exists, so only
+       the blended figure moves, by the tiles' spares in the placed tile that the check reads,
+       and its reference is taken again with that reason. The tile's reference counts the
+       synthesized cells and stays at 58%. The specification gives the spares' share of each
+       figure.
+     - ``check-floorplan-tile`` and ``check-floorplan-top`` with their bad inputs
+   * - U5
+     - A multiplexer built as an AOI22 needs two inverters, one for the select's complement and
+       one at the output, so the four inverters of a cluster built only two multiplexers, or the
+       two-bit register alone.
+     - low
+     - A cluster carries six inverters. The two-bit register takes three of them and two
+       multiplexers four, which leaves two for a decode term or an inversion in either case.
+     - ``check-spares-tile`` and ``check-spares-top``, which count each cluster's cells against
+       the plan

@@ -8,14 +8,62 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-These notes describe release 2.0, which shares the Jones tracker's products over its four-edge
-update and is otherwise release 1.2: the same pins, outline, tile, register map and function. Both
-levels of 2.0 pass the sign-off command and every check of the project's own but one, from one
-``make signoff`` run on a clean checkout (run 023). Figures of the top name run 023 where 2.0
+These notes describe release 2.1, which is release 2.0 with spare cells in the base layers of
+both levels: the same pins, pin order, outline, register map and function, so 2.1 drops in for
+2.0. Both levels of 2.1 pass the sign-off command and the checks of the project's own from one
+``make signoff`` run on a clean checkout (run 026). Figures of the top name run 026 where 2.1
 changes them, and otherwise the run that measured them.
 
-Release 2.0
+Release 2.1
 -----------
+
+The pins do not change: the pin tables below, written again from run 026's final DEFs of both
+levels and from the tile's LEF, equal those of release 2.0 word for word (``make check-pins-top``
+and ``make check-pins-tile``), and both LEFs keep their sizes. What differs is inside:
+
+===============================  ===============================  ===============================
+item                             release 2.0                      release 2.1
+===============================  ===============================  ===============================
+spare clusters                   none                             8 in each tile, 25 in the top
+top's own cells, synthesized     58,751                           58,751, the same netlist
+top cells, final layout          78,571                           75,033
+tile cells, final layout         15,305                           15,406
+timing models                    run 023's final layout           run 026's final layout, which
+                                                                  ``make views`` writes again
+===============================  ===============================  ===============================
+
+Each spare cluster holds two scan flops (RVT), two AOI22, two NOR2, two NAND2, six inverters, an
+AOI21, an OAI21, an XOR2 and a BUFx4 (LVT), with every input on a TIELO of its own and every output
+open. One cluster builds a two-bit register with enable and synchronous reset and a decode term,
+or two multiplexers, or three or four smaller changes. The specification (Spare cells) gives the
+classes of change, the rules for joining a spare flop to a clock and a scan chain, and the slack
+that a fix needs at the reach of 30 um in the tile and 40 um at the top. A fix in the tile changes
+the tile's masks once and so reaches all eight tiles.
+
+=========  ========  ===============================================================
+level      clusters  where
+=========  ========  ===============================================================
+tile       8         two on each lane's rotator, one on each lane's tone subtraction and
+                     one on each lane's output rounding
+top, west  3         AHB-Lite slave, reset synchronizers, register and status transfer
+top, south 6         register and status transfer, delay loop, feeder
+top,       13        Jones tracker, carrier, CORDIC, tone estimator, loop control,
+centre               launch, delay buffer, one at the block's west side
+top, north 3         along the output ports, one over each third of them
+=========  ========  ===============================================================
+
+.. image:: images/pdm_top_spares.png
+   :alt: Final pdm_top layout of release 2.1, run 026, with the 25 spare clusters of the top and the 8 of each tile framed
+
+.. image:: images/pdm_tile_spares.png
+   :alt: Final pdm_tile layout of release 2.1, run 026, with its 8 spare clusters framed
+
+The spares are named ``spare_<cluster>_<cell><index>``, so an ECO finds them by name. Their flops
+are on no scan chain and their clocks are tied low, so the chains, the clock tree and the power of
+2.0 stand. A held or gated macro output is made in the tiles' clusters on the output rounding.
+
+Release 2.0
+~~~~~~~~~~~
 
 Nothing changes at the pins: the pin tables below, written again from run 023's final DEF,
 equal those of release 1.2 word for word (``make check-pins-top``), and the LEF keeps its size
@@ -123,6 +171,50 @@ west   scan_out[47:0]   output  M4     48     30.3 to 39.3
 The input bus lies over the centre block, in bit order from west to east. The output bus lies
 in eight groups, ``out_data[64k+63:64k]`` over tile ``k``. Its bits ascend from west to east
 over T0 to T3 and descend over the mirrored T4 to T7. The east edge has no pins.
+
+Tile pins
+~~~~~~~~~
+
+The tile is placed eight times inside the macro and has no pins of the macro's own, but its
+abstract is what the top is built against, so its pins are published too. The tables are written
+by ``scripts/pin_table.py`` from the tile's final DEF of run 023, which is the tile of release
+1.1 (run 015), and with ``--lef`` the same tables come from its LEF abstract. Positions are in the
+tile's own frame, as placed in R0. The M6 straps are the tile's supply pins and run east to west.
+
+=====  ======================  ======  =====  =====  ============================
+edge   ports                   dir     layer  count  position along the edge (um)
+=====  ======================  ======  =====  =====  ============================
+south  scan_in[4:0]            input   M5     5      17.4 to 19.4
+south  tile_index[2:0]         input   M5     3      19.9 to 21.5
+south  rst_n                   input   M5     1      21.9
+south  scan_en                 input   M5     1      22.4
+south  clk                     input   M5     1      22.9
+south  test_mode               input   M5     1      23.4
+south  scan_out[4:0]           output  M5     5      23.9 to 26.7
+north  out_data[63:0]          output  M5     64     2.4 to 42.9
+north  out_valid               output  M5     1      43.5
+west   pass_data[191:0]        output  M4     192    2.8 to 51.6
+west   pass_valid              output  M4     1      51.8
+west   pass_coef_load          output  M4     1      51.9
+west   pass_coef_step[15:0]    output  M4     16     52.1 to 55.0
+west   pass_coef_phase[15:0]   output  M4     16     55.2 to 58.1
+west   pass_coef_tone[21:0]    output  M4     22     58.3 to 62.3
+west   pass_coef_matrix[87:0]  output  M4     88     62.5 to 79.2
+east   in_data[255:0]          input   M4     256    2.6 to 51.6
+east   in_valid                input   M4     1      51.8
+east   coef_load               input   M4     1      51.9
+east   coef_step[15:0]         input   M4     16     52.1 to 55.0
+east   coef_phase[15:0]        input   M4     16     55.2 to 58.1
+east   coef_tone[21:0]         input   M4     22     58.3 to 62.3
+east   coef_matrix[87:0]       input   M4     88     62.5 to 79.2
+=====  ======================  ======  =====  =====  ============================
+
+===  =====  ======  ==========  ==========  ===============  ===============
+net  layer  straps  width (um)  pitch (um)  centres (um)     extent (um)
+===  =====  ======  ==========  ==========  ===============  ===============
+VDD  M6     15      0.29        5.4         y 2.25 to 77.85  x 1.35 to 44.50
+VSS  M6     15      0.29        5.4         y 1.86 to 77.46  x 1.35 to 44.50
+===  =====  ======  ==========  ==========  ===============  ===============
 
 Clocks
 ------

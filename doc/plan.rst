@@ -620,6 +620,8 @@ top, floorplan                                       52.7%        008
 top, final layout                                    56.4%        008
 top, floorplan, each tile as a solid macro           78.6%        008
 top, floorplan, own cells over the area left free    45.7%        008
+tile, placed with its spare cells, release 2.1       60.7%        025
+top, floorplan, release 2.1                          50.4%        025
 ===================================================  ===========  ===
 
 The line with solid tiles counts them as sign-off does.
@@ -729,11 +731,193 @@ of M8 and M9 has its own via array, and so does each crossing of M7 and M8, so t
 enters the south margin under the SRAMs through M7 every 10.8 um. M7 and the layers below it
 carry signals and keep their straps. Run 010 gives the drop of the layout with this mesh.
 
+Spare cells
+-----------
+
+Both levels carry clusters of idle cells, so that a fix found after tape-out can be made by a
+change of metal and via masks alone. A fix in the tile is made once in its master and reaches all
+eight instances.
+
+Classes of change
+~~~~~~~~~~~~~~~~~
+
+The clusters are sized for the changes that control and loop logic usually needs late:
+
+* a changed decode or comparison, one product term added or taken out, or an equality bit;
+* a register bit or two, each with an enable and the synchronous reset of its domain;
+* a 2:1 multiplexer on a data or control bit;
+* an inverted or gated signal.
+
+Arithmetic in the datapath is out of reach of any spare budget, and a fault there needs a
+base-layer change.
+
+Cluster
+~~~~~~~
+
+The largest class sets the mix. A register bit with enable and reset is built as a scan flop, an
+AOI22 that holds or loads, a NOR2 that clears on reset and an inverter from ``QN`` back to the
+hold input, and two bits share the inverter of the enable. A multiplexer is the AOI22 with one
+inverter for the complement of the select and one at the output. A decode term takes a NAND2, a
+NOR2, an AOI21 or an OAI21. The XOR2 gives an inversion under control or an equality bit, and the
+BUFx4 drives a net that leaves the cluster.
+
+=================  =====  ====  ==============================================
+cell               count  Vt    use
+=================  =====  ====  ==============================================
+``SDFHx1``         2      RVT   register bits
+``AOI22x1``        2      LVT   hold or load, or a multiplexer
+``NOR2x1``         2      LVT   synchronous reset, or a decode term
+``NAND2x1``        2      LVT   decode terms
+``INVx2``          6      LVT   ``QN`` to ``Q``, enable, select, inversion
+``AOI21x1``        1      LVT   decode or comparison term
+``OAI21x1``        1      LVT   decode or comparison term
+``XOR2x1``         1      LVT   controlled inversion, equality bit
+``BUFx4``          1      LVT   drive of a long net
+``TIELOx1``        1      RVT   ties every input of the cluster
+=================  =====  ====  ==============================================
+
+A cluster holds 18 spare cells and its tie cell, 8.42 um of row and 2.27 um2, laid out over two
+rows. It serves one change of the largest class together with one decode term, two multiplexers
+with a decode term, or three or four smaller changes.
+
+The flops are RVT like every flop of the design, so their clock-to-output and hold match their
+neighbours. The gates are LVT, the faster of the two flavours that synthesis maps. A metal-only
+fix cannot change a cell's Vt, and its wire from the cluster is longer than a placed cell's, so
+the faster flavour keeps more paths within reach. SLVT would count against the cap of 25% and
+leaks about ten times as much as LVT.
+
+Reach
+~~~~~
+
+A fix routes a net out to its cluster and back, so its cost is set by the distance from the
+logic to the nearest cluster. We bound it by the reach, the Manhattan distance from any flop of
+the level to the middle of its nearest cluster: 30 um in the tile and 40 um at the top. The
+added delay of a fix at the reach, computed at SS from the kit's Liberty tables and the
+platform's wire RC for a net cut between two NAND2 gates 2 um apart, with 5% OCV, is:
+
+=====  ===========  ======  ======  ======
+reach  multiplexer  XOR2    NAND2   INV
+=====  ===========  ======  ======  ======
+30 um  116 ps       125 ps  131 ps  96 ps
+40 um  145 ps       156 ps  169 ps  128 ps
+60 um  207 ps       230 ps  251 ps  195 ps
+=====  ===========  ======  ======  ======
+
+A new register bit adds 112 ps ahead of its ``D`` at 30 um, and its output is 40 ps later than
+that of a flop placed beside its load. A fix therefore needs about 130 ps of setup slack at SS in the tile and 170 ps at the top, and
+fits where the path has that. Flops inside the top's keep-outs (Placement) are served from the
+clusters around them, within 70 um and so about 250 ps. Paths of the datapath that close with less
+are out of reach, as their arithmetic is anyway.
+
+Connection
+~~~~~~~~~~
+
+Every input of a cluster, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` included, is on the
+cluster's own ``TIELOx1``, and every output is open. The spare flops therefore draw no clock
+power and load no branch of the tree.
+
+A fix that uses a spare flop joins its ``CLK`` to the nearest leaf net of the same domain that no
+clock gate drives, or to a gated leaf whose enable covers every cycle in which the new register
+must load. With about 5 um of wire that adds 1.2 fF to the leaf, about 2 ps at SS. It stitches the
+flop into the nearest chain of the same domain, from a neighbour's ``QN`` to the spare's ``SI``
+and from its ``QN`` to the next flop's ``SI``, with ``SE`` on the chain's enable. The chain gains
+one inversion, and it must not then end on a synchronizer's first stage. At FF the neighbour's
+clock-to-``QN`` of at least 38.9 ps against the ``SI`` hold of 7.9 ps and the hold uncertainty
+of 8 ps leaves 23 ps for the skew between the two flops, so the neighbour must sit on the same
+or an adjacent leaf. The chains hold at most 873 flops, so even every spare flop of the top on
+one chain keeps it under 1,000. The scan flops have no reset pin, and the spare register takes
+the synchronous reset of its domain through the cluster's NOR2, as every register of the design
+does.
+
+The macro's outputs leave from the tiles' output registers, so an output that must be held or
+gated under a new condition is made in the tile's clusters on its output rounding, within the
+tile's reach. The north strip holds the port buffers and few flops, so its clusters serve those
+flops and combinational fixes at the ports where the output budget allows the wire, and their
+flops are not clocked from the ports' side.
+
+The gates, the tie cells and the tie nets are marked ``dont_touch``, so that repair, resizing and
+Vt recovery leave them as placed. The flops are not marked, because the tree builder stops on a
+``dont_touch`` flop. No step of the flow changes them, since no timing path reaches them, and the
+spare count on the final DEF checks their type.
+
+Every spare is named ``spare_<cluster>_<cell><index>``, its tie cell ``spare_<cluster>_tielo`` and
+its tie net ``spare_<cluster>_tie``, so that a later ECO can find them by name and a frozen
+check can list them apart from the design.
+
+Placement
+~~~~~~~~~
+
+Spares are created after global placement, once the scan chains are stitched, and before the
+clock tree. Each named cluster is put at the median of the flops of the unit that it serves, or
+of the ports that it names, within its region, and the detailed placer then legalizes it among
+the placed cells. A unit that takes several clusters is cut into equal slices along its longer
+side, one cluster on each. Clusters are then added where a flop still lies beyond the reach, at
+the farthest one first, until every flop is within it.
+
+In the tile, each lane has two clusters on its rotator, which holds half of the lane's flops,
+and one each on its tone subtraction and its output rounding.
+
+At the top, the clusters follow the control and loop logic. The SRAM block, with its pin
+channels, the launch rows beside it, the feeder rows and the south margin under it, where the
+input bus climbs, and 5 um above it, and the mouths of the channels between tiles, hold the most
+crowded wiring of the top, so no cluster goes there. A trial layout with clusters in two pin
+channels left spacing faults there after detailed routing (run 025).
+
+=========  ========  =====================================================================
+region     clusters  units
+=========  ========  =====================================================================
+west       3         AHB-Lite slave, reset synchronizers, register and status transfer
+south      6         register and status transfer (2), delay loop (2), feeder (2)
+centre     12        Jones tracker (3), carrier (2), CORDIC, tone estimator, loop control,
+                     launch (2), delay buffer (2)
+north      3         along the output ports, one over each third of them
+=========  ========  =====================================================================
+
+The regions are those of the floorplan (Sizes and floorplan), taken from the placed tiles. A
+cluster over the output ports of each tile crowded the port buffers in the 2.2 um strip, and the
+placed top of that trial needed more SLVT than the cap of 23% at placement (run 025), so the strip
+keeps three. On the final layout of run 026 the reach adds one cluster, at the west side of the
+centre block, which makes 25 at the top. The flow measures the reach at global placement, and
+legalization and repair move flops by up to 1 um after it, so the final layout is held to 41 um
+at the top.
+
+=========  ========  =====  ==========================================================
+level      clusters  cells  change covered
+=========  ========  =====  ==========================================================
+tile       8         152    eight two-bit registers with a decode term each, in every
+                            tile
+top        25        475    25 two-bit registers with a decode term each
+=========  ========  =====  ==========================================================
+
+Cost
+~~~~
+
+A tile's clusters take 18.2 um2, 0.53 points of its core of 3,413 um2, and the tile keeps its
+outline and pins. The whole macro holds 89 clusters, 202 um2, which adds 0.38 points to the top's
+blended utilization and 0.28 points (56.9 um2) to its own cells over the area that the tiles and
+SRAMs leave, 20,593 um2. The floorplan checks keep their bars of 3 points. The tile's reference
+counts its synthesized cells and stays at 58%, since no spare is synthesized. The top's figures are
+taken at the floorplan, before its own spares exist, so only the tiles' spares enter them, and only
+the blended figure moves, from 50.1% to 50.4%, which its reference now is (Sizes and floorplan).
+
+No timing path reaches a spare, so setup and hold change only by the legalization around the
+clusters and by what the tree and repair do after it. We judge it at placement, and the final
+figures are in the README.
+
+With every input constant and the flops unclocked, the spares only leak. With their inputs low a
+cluster leaks 17.1 nW at TT (2.4 nW if it were all RVT), so the 89 clusters add 1.5 uW to the
+power and nothing measurable to the static drop.
+
+A cluster adds 3 RVT and 16 LVT cells. In the tile that moves RVT from 61.3% to about 60.8% of
+its cells, and at the top the 25 clusters move RVT from 44.2% by about 0.2 points and SLVT by
+about 0.1, far inside the bars of 35% and 25%.
+
 Modes and test
 --------------
 
 The modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en`` are 1,
-and both clock ports carry the 200 MHz shift clock. Every flop is a scan flop. Chains stay
+and both clock ports carry the 200 MHz shift clock. Every flop of the design is a scan flop, and
+the spare flops (Spare cells) are on no chain. Chains stay
 within one clock domain, hold at most 1,000 flops each and never end on a synchronizer's
 first stage. The clock gate ``pdm_clock_gate`` passes the clock whenever ``scan_en`` is 1.
 Scan outputs are gated by ``test_mode``. The RTL declares the scan ports, with outputs tied
@@ -832,3 +1016,47 @@ dynamic power of the array is therefore expected to rise about as much as the re
 save, and leakage falls with the cells. We claim no saving, so the power goal stays at 127.4 mW.
 In the cycle after ``u``, where the array has nothing to do, the averages stay selected, so it
 sees only their small step.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in the base layers of both levels (Spare cells) and a
+testbench that catches mutant 29 of the 2.0 mutation run. The RTL, function, register map, ports,
+pins, pin order and outline are those of 2.0, so 2.1 drops in for it, and ``ID`` still reads
+0x50444D32. A metal-only ECO that uses the spares follows as a release of its own.
+
+Besides the spares, four things change in the flow:
+
+* The top is synthesized against the slow view of the tile without spares, which is release 2.0's
+  tile, so the top's logic is 2.0's cell for cell. Against the views of the tile with its spares,
+  whose port arcs moved by a few ps, synthesis had built 588 cells more, and the top then drew
+  0.75 mW more than in 2.0, over the power goal (run 025). Layout and sign-off time the top
+  against the views of the 2.1 tile.
+* The routed top of the first trial read -8.9 ps at SS, its 200 worst endpoints about 35 ps below
+  2.0's, so the top's ECO repairs setup to a margin of 40 ps instead of 5 ps (run 025).
+* The tree builder's double spacing is taken off the clock nets that have a pin in the SRAM
+  block, whose pin channels are the most crowded wiring of the top.
+* The SRAMs' signal pins sit on M4 at their pin edge, 48 nm from the ends of the SRAMs' own M4
+  supply stripes. Detailed routing blocks M5 and V4 over the first 0.2 um inside each SRAM's pin
+  edge, so that every way into a pin comes from outside the SRAM. Vias from over the SRAM had left
+  spacing faults at the outer SRAMs' pins that detailed routing did not clear (run 025).
+
+Mutant 29
+~~~~~~~~~
+
+The mutant sits in the merge of pairs 2 and 6 into ``y_re``. Bit 4 of pair 2's carry row is
+stuck at 0 where the merge forms the AND of pair 2's two rows, so the merged sum loses 32 whenever
+both rows carry that bit. ``vy_re`` then drops by one only where the true sum lies less than 32
+above a multiple of 2**14. With ``a`` at (1, 0) the low Booth digits of ``a`` are zero and the bit
+never carries, so no update right after a ``RESTART`` can show it. The earlier reading of the
+mutant as bit 31 of that AND was wrong. A bit-exact model of the pair trees shows ``vy_re`` off in
+6 of 200,000 random operand sets.
+
+The bench reaches the case from the ports. With ``TRACK_EN`` set, ``TONE_STEP`` at 0, ``AVG_SHIFT``
+at 0 and ``MU_SHIFT`` at 16, the averages that an update reads are 511 times lane 0 of one word
+after the shift by 4. For 600 updates the bench follows ``(a, b)`` through the LMS step above,
+draws ``X`` on lane 0 and chooses ``Y`` so that the real part of ``vy``'s sum lies less than 32
+above a multiple of 2**14, and checks every result against the model. A ``MU_SHIFT`` of 16 keeps
+the step from saturating, so a lost carry reaches ``(a, b)`` and then the coefficients. The steps
+run at the end of the ``rounding`` run, since the sign-off bench holds at most twelve runs, and
+alone as ``+test=lms_truncation``.

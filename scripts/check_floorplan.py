@@ -18,6 +18,7 @@ THROUGH = re.compile(r"^(BUF|HB|INV)")
 CLOCK_GATE = re.compile(r"^ICG")
 FIRST_STAGE = re.compile(r"(^|\.)first_stage(\[\d+\])?(\$\S*)?$")
 TILE_MASTER = "pdm_tile"
+SPARE_PREFIX = "spare_"
 ROW_HEIGHT = 0.27
 
 
@@ -220,6 +221,8 @@ class Netlist:
 def check_scan(report, design, macros, chains, length):
     netlist = Netlist(design, macros)
     flops = {name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
     plain = sorted(name for name, component in design["components"].items() if PLAIN_FLOP.match(component["master"]))
     report.item("scan/flops", not plain and flops, "%d scan flops; flops without scan: %s" % (len(flops), plain[:5] or "none"))
 
@@ -253,6 +256,8 @@ def check_scan(report, design, macros, chains, length):
         report.item("scan/%s/end" % port, not FIRST_STAGE.search(last), "ends on %s" % (last or "nothing"))
     unstitched = sorted(flops - stitched)
     report.item("scan/coverage", not unstitched, "scan flops in no chain: %s" % (unstitched[:5] or "none"))
+    chained = sorted(spares & stitched)
+    report.item("scan/spares", not chained, "%d spare flops, on a chain: %s" % (len(spares), chained[:5] or "none"))
 
 
 def check_top(report, path, macros):

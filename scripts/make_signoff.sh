@@ -50,7 +50,7 @@ signoff_level() {
 if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "${make_args[@]}" ci-tile-views; then
   step tile-signoff - signoff_level pdm_tile 4 &
   tile_job=$!
-  step tile-unchanged - make "${make_args[@]}" check-tile-unchanged
+  step tile-pins pins-tile make "${make_args[@]}" check-pins-tile
   step top-gds - make "${make_args[@]}" final-top && step sram-power - make "${make_args[@]}" sram-power-lib
   top_built=$?
   wait $tile_job
@@ -60,6 +60,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
   fi
   step tile-floorplan floorplan-tile make "${make_args[@]}" check-floorplan-tile
   step tile-vt vt-tile make "${make_args[@]}" check-vt-tile
+  step tile-spares spares-tile make "${make_args[@]}" check-spares-tile
   step tile-scan-shift scan-shift-tile make "${make_args[@]}" scan-shift-tile
   step equiv-final-tile equiv-final-tile make "${make_args[@]}" equiv-final-tile
   if [ $top_built -eq 0 ]; then
@@ -68,6 +69,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
     step top-floorplan floorplan-top make "${make_args[@]}" check-floorplan-top
     step top-pins pins-top make "${make_args[@]}" check-pins-top
     step top-vt vt-top make "${make_args[@]}" check-vt-top
+    step top-spares spares-top make "${make_args[@]}" check-spares-top
     step top-scan-shift scan-shift-top make "${make_args[@]}" scan-shift-top
     step four-state four-state-final make "${make_args[@]}" four-state-final
     wait $top_job

@@ -72,6 +72,43 @@ def read_pins(path):
     return units, die, pins
 
 
+# LEF READING
+# A block's abstract, taken as a die at the origin with every pin placed there, in the DEF's units.
+def read_lef_pins(path, units=1000):
+    die = None
+    pins = []
+    pin = None
+    layer = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.replace(";", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "SIZE":
+                die = [0, 0, round(float(words[1]) * units), round(float(words[3]) * units)]
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "special": False, "shapes": [], "place": (0, 0), "direction": None}
+                pins.append(pin)
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["special"] = words[1] in ("POWER", "GROUND")
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                if layer is None or len(words) != 5:
+                    fail(f"{path}:{number}: unreadable shape of {pin['name']}")
+                pin["shapes"].append((layer, [round(float(value) * units) for value in words[1:]]))
+            elif pin is not None and words[:2] == ["END", pin["name"]]:
+                if not pin["shapes"] or pin["direction"] is None:
+                    fail(f"{path}:{number}: pin {pin['name']} has no shape or direction")
+                pin = None
+                layer = None
+    if die is None or not pins:
+        fail(f"{path}: no SIZE or no pins")
+    return units, die, pins
+
+
 # EDGES
 def absolute_shapes(pin):
     x, y = pin["place"]
@@ -151,6 +188,10 @@ def supply_rows(pins, units):
             continue
         for layer in sorted({layer for layer, _ in pin["shapes"]}):
             boxes = [box for shape_layer, box in absolute_shapes(pin) if shape_layer == layer]
+            # Straps that run east to west are read turned by a quarter, so that x and y swap.
+            across = all(box[2] - box[0] > box[3] - box[1] for box in boxes)
+            if across:
+                boxes = [(box[1], box[0], box[3], box[2]) for box in boxes]
             widths = {box[2] - box[0] for box in boxes}
             centres = sorted((box[0] + box[2]) / 2 for box in boxes)
             steps = {round(second - first) for first, second in zip(centres, centres[1:])}
@@ -159,7 +200,8 @@ def supply_rows(pins, units):
             pitch = f"{steps.pop() / units:.1f}" if steps else "-"
             rows.append((pin["name"], layer, str(len(boxes)), f"{widths.pop() / units:.2f}", pitch,
                          f"{centres[0] / units:.2f} to {centres[-1] / units:.2f}",
-                         f"{min(box[1] for box in boxes) / units:.2f} to {max(box[3] for box in boxes) / units:.2f}"))
+                         f"{min(box[1] for box in boxes) / units:.2f} to {max(box[3] for box in boxes) / units:.2f}",
+                         across))
     return rows
 
 
@@ -174,17 +216,25 @@ def table(header, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pin tables of a placed DEF, in reStructuredText.")
+    parser = argparse.ArgumentParser(description="Pin tables of a placed DEF or a LEF abstract, in reStructuredText.")
     parser.add_argument("def_file")
     parser.add_argument("--supply", action="store_true", help="print the supply straps instead of the signal pins")
+    parser.add_argument("--lef", action="store_true", help="read a block's LEF abstract instead of a DEF")
     arguments = parser.parse_args()
 
-    units, die, pins = read_pins(arguments.def_file)
+    units, die, pins = read_lef_pins(arguments.def_file) if arguments.lef else read_pins(arguments.def_file)
     if arguments.supply:
         rows = supply_rows(pins, units)
         if not rows:
             fail("no supply pins in the DEF")
-        print(table(["net", "layer", "straps", "width (um)", "pitch (um)", "x of centres (um)", "y (um)"], rows))
+        # Straps that run north to south keep the header of the top's tables.
+        if any(row[-1] for row in rows):
+            header = ["net", "layer", "straps", "width (um)", "pitch (um)", "centres (um)", "extent (um)"]
+            rows = [row[:5] + (("y " if row[-1] else "x ") + row[5], ("x " if row[-1] else "y ") + row[6]) for row in rows]
+        else:
+            header = ["net", "layer", "straps", "width (um)", "pitch (um)", "x of centres (um)", "y (um)"]
+            rows = [row[:-1] for row in rows]
+        print(table(header, rows))
     else:
         rows = signal_rows(pins, die, units)
         print(table(["edge", "ports", "dir", "layer", "count", "position along the edge (um)"], rows))

@@ -6,6 +6,7 @@ import sys
 from layout_files import read_macros
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 AND_GATE = re.compile(r"^AND2x")
@@ -183,7 +184,10 @@ def trace(netlist, chains, clocks, test_mode, limit, blocks=None, label=""):
     traced before, and each of its chains enters a chain here as one segment."""
     blocks = blocks or {}
     failures = []
-    flops = sorted(inst for inst, master in netlist.masters.items() if SCAN_FLOP.match(master))
+    flops = sorted(inst for inst, master in netlist.masters.items()
+                   if SCAN_FLOP.match(master) and not inst.startswith(SPARE_PREFIX))
+    spares = sorted(inst for inst, master in netlist.masters.items()
+                    if SCAN_FLOP.match(master) and inst.startswith(SPARE_PREFIX))
     instances = sorted((inst for inst, master in netlist.masters.items() if master in blocks), key=natural)
     segments = {(inst, chain): result for inst in instances
                 for chain, result in enumerate(blocks[netlist.masters[inst]]["chains"])}
@@ -265,9 +269,12 @@ def trace(netlist, chains, clocks, test_mode, limit, blocks=None, label=""):
     missing += sum(blocks[netlist.masters[inst]]["unstitched"] for inst in instances)
     if missing:
         failures.append("%sscan flops on no chain: %d (%s)" % (label, missing, ", ".join(left[:5])))
-    print("%sscan flops: %d%s, on chains: %d" % (
+    chained = sorted(set(spares) & stitched)
+    if chained:
+        failures.append("%sspare flops on a chain: %d (%s)" % (label, len(chained), ", ".join(chained[:5])))
+    print("%sscan flops: %d%s, on chains: %d; spare flops, on no chain: %d" % (
         label, len(flops) + inner, " (%d here, %d in %d blocks)" % (len(flops), inner, len(instances)) if instances else "",
-        len(flops) + inner - missing))
+        len(flops) + inner - missing, len(spares) - len(chained)))
     return results, failures, len(flops) - len(set(flops) & stitched)
 
 
@@ -314,7 +321,8 @@ def main():
         failures += tile_failures
         if args.tile_stitch_log:
             failures += compare_lengths(tile_results, tile_stitched, label)
-        tile_flops = sum(1 for master in tile.masters.values() if SCAN_FLOP.match(master))
+        tile_flops = sum(1 for inst, master in tile.masters.items()
+                         if SCAN_FLOP.match(master) and not inst.startswith(SPARE_PREFIX))
         blocks[tile.module] = {"chains": tile_results, "flops": tile_flops, "unstitched": tile_unstitched}
         macros[tile.module] = {"pins": {port: way.upper() for port, way in tile.ports.items()}}
 

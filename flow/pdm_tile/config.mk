@@ -37,6 +37,9 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+# The build of the tile's synthesis view for the top sets it empty and places no spares.
+SPARE_CLUSTERS_TCL ?= $(TILE_FLOW_DIR)/spare_clusters.tcl
+export SPARE_CLUSTERS_TCL
 
 # SCAN
 export TILE_SCAN_CHAINS = 5

@@ -34,7 +34,7 @@ set hold [sta::worst_slack_cmd min]
 # CLOCK TREE
 # Spread of the latency over every register clock pin, taken midway between early and late.
 set latencies {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} continue

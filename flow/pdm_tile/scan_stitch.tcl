@@ -129,3 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 902 "Scan chain $chain: [llength $members] flops."
 }
 global_connect
+
+# SPARE CELLS
+# Spares go in once the chains are stitched, so that no chain holds a spare flop.
+if {$::env(SPARE_CLUSTERS_TCL) ne ""} { source $::env(SPARE_CLUSTERS_TCL) }

@@ -94,6 +94,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/margins.tcl
 # The tiles' chains pass through the top's ports as chains 0 to 39. The top's own flops are stitched by
 # location after global placement, which also ends the margins' density limits.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SPARE_CLUSTERS_TCL = $(TOP_FLOW_DIR)/spare_clusters.tcl
 export TOP_SCAN_FIRST_CHAIN = 40
 export TOP_SCAN_OWN_CHAINS = 8
 export TOP_SCAN_CHAIN_LENGTH = 1000

@@ -115,3 +115,29 @@ repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
+# CLOCK NETS IN THE SRAM BLOCK
+# The tree builder gives its upper nets double spacing. The SRAMs' pin channels are the most crowded
+# wiring of the top, so the nets with a pin in the SRAM block or under it keep the default rule.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} { lappend srams [$inst getBBox] }
+}
+set launch_gap [expr {round($::env(TOP_LAUNCH_GAP) * [$block getDbUnitsPerMicron])}]
+set x_low [expr {[tcl::mathfunc::min {*}[lmap box $srams { $box xMin }]] - $launch_gap}]
+set x_high [expr {[tcl::mathfunc::max {*}[lmap box $srams { $box xMax }]] + $launch_gap}]
+set y_high [tcl::mathfunc::max {*}[lmap box $srams { $box yMax }]]
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x >= $x_low && $x <= $x_high && $y <= $y_high} {
+      $net setNonDefaultRule NULL
+      incr plain
+      break
+    }
+  }
+}
+utl::info FLW 966 "Clock nets with a pin in the SRAM block on the default rule: $plain."

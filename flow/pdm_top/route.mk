@@ -47,6 +47,9 @@ export TOP_CLOCK_DELAY_STEP = 30
 # Repair keeps to the limits on nets into and over the macros.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_PROJECT)/tools/top_aim.tcl
 
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/sram_pins.tcl
+
 # GDS
 # The tiles' layout is merged from their own GDS. The SRAMs have none.
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)

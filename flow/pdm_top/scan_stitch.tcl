@@ -147,3 +147,7 @@ global_connect
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
+
+# SPARE CELLS
+# Spares go in once the chains are stitched, so that no chain holds a spare flop.
+source $::env(SPARE_CLUSTERS_TCL)

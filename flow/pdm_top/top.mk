@@ -8,15 +8,17 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_SDC := constraints/pdm_top_func.sdc
 TOP_SHIFT_SDC := constraints/pdm_top_shift.sdc
 TOP_RTL := rtl/pdm_pkg.sv $(filter-out rtl/pdm_pkg.sv $(wildcard rtl/pdm_tile*.sv),$(sort $(wildcard rtl/*.sv)))
-# The outline is fixed from the RTL freeze on. The utilization that it gives is measured: 52% at the freeze, and
-# 50.1% with the shared products of release 2.0 (run 022).
+# The outline is fixed from the RTL freeze on. The utilization that it gives is measured: 52% at the freeze,
+# 50.1% with the shared products of release 2.0 (run 022), and 50.4% in release 2.1 (run 025), whose
+# placed tile that the floorplan check reads holds the tile's spare cells.
 TOP_DIE := 571.968 96.660
-TOP_UTILIZATION := 0.501
+TOP_UTILIZATION := 0.504
 TOP_THREADS := 4
 
 # The tile's views from its own flow. A trial may name others on the command line.
 TOP_TILE_LEF ?= $(TILE_BUILD)/abstract/$(TILE).lef
 TOP_TILE_LIB ?= $(TILE_BUILD)/abstract/$(TILE)_slow.lib
+TOP_SYNTH_TILE_LIB ?= $(TILE_BUDGET_LIB)
 TOP_TILE_NETLIST ?= $(TILE_NETLIST)
 TOP_TILE_DEF ?= $(TILE_PLACED_DEF)
 
@@ -47,7 +49,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
 
 # Scripts of the stages through placement. Those of the later stages leave the placed top as it is.
 TOP_ROUTE_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl report_corner.tcl eco.tcl clock_trunk.tcl \
-	clock_balance.tcl)
+	clock_balance.tcl sram_pins.tcl)
 TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_FLOW)/picture.tcl,$(wildcard $(TOP_FLOW)/*.tcl))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-bad-input clean-top
@@ -56,12 +58,12 @@ TOP_PLACE_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_FLOW)/picture.tcl,$
 # The tiles and the SRAMs are cells of their own views.
 synth-top: $(TOP_NETLIST)
 
-$(TOP_BUILD)/synth.sha: $(TOP_TILE_LIB) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_SYNTH_VT) $(TOP_SYNTH_DONT_USE))
+$(TOP_BUILD)/synth.sha: $(TOP_SYNTH_TILE_LIB) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_TILE_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_SYNTH_VT) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call run_synth,$(TOP),$(TOP_RTL),$(TOP_SDC),$(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SYNTH_DONT_USE),$(@D))
+	$(call run_synth,$(TOP),$(TOP_RTL),$(TOP_SDC),$(call ss_liberty,$(TOP_SYNTH_VT)) $(TOP_SRAM_LIB) $(TOP_SYNTH_TILE_LIB),$(TOP_SYNTH_DONT_USE),$(@D))
 	@$(call synth_summary,$(@D))
 
 # FLOORPLAN
@@ -94,7 +96,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACED)
 
 $(TOP_BUILD)/place.sha: $(TOP_FLOORPLAN) FORCE
-	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) flow/common/vt_recover.tcl \
+	$(call stamp,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) flow/common/vt_recover.tcl flow/common/spares.tcl \
 		tools/tools.mk,$(TOP_PNR_DONT_USE) $(TOP_SLVT_LIMIT))
 
 $(TOP_PLACED): $(TOP_BUILD)/place.sha
@@ -214,7 +216,7 @@ TOP_DETAIL_CPUS := 0-7
 route-top: $(TOP_ROUTED)
 
 $(TOP_BUILD)/route.sha: $(TOP_GRT) FORCE
-	$(call stamp,$(TOP_GRT) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl,$(TOP_DETAIL_THREADS))
+	$(call stamp,$(TOP_GRT) $(TOP_ROUTE_STAMPED) $(TOP_FLOW)/report_corner.tcl $(TOP_FLOW)/sram_pins.tcl,$(TOP_DETAIL_THREADS))
 
 $(TOP_ROUTED): $(TOP_BUILD)/route.sha
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -232,13 +234,15 @@ $(TOP_ROUTED): $(TOP_BUILD)/route.sha
 # then routing of the changed nets and new filler.
 TOP_ECO := $(TOP_BUILD)/eco/$(TOP).odb
 TOP_ECO_HOLD_MARGIN := 10
-TOP_ECO_SETUP_MARGIN := 5
+# With the spare clusters the routed top read -8.9 ps at SS, its 200 worst ends about 35 ps below release
+# 2.0's, so the repair works to a margin of 40 ps.
+TOP_ECO_SETUP_MARGIN := 40
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 # Tile clock pins that arrive this many ps after the earliest get their own clock buffer in SLVT; empty leaves the tree
 # as it is (runs 014 and 015)
 TOP_TILE_CLOCK_SPREAD ?= 12
 
-.PHONY: eco-top final-top signoff-top check-vt-top check-vt-top-bad-input
+.PHONY: eco-top final-top signoff-top check-vt-top check-vt-top-bad-input check-spares-top
 eco-top: $(TOP_ECO)
 
 $(TOP_BUILD)/eco.sha: $(TOP_ROUTED) FORCE
@@ -296,6 +300,15 @@ check-vt-top-bad-input: $(CHECKED_TOP_DEF)
 		|| { cat $(CHECKED_TOP_BUILD)/final/vt_bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
+# SPARE CELLS
+# The top's clusters on its final DEF by region and cell type, against the plan. The tile's and SRAM's LEFs give
+# the regions and keep-outs. The flow places clusters for a reach of 40 um at global placement, and
+# legalization and repair move flops by up to 1 um after it, so the final DEF is held to 41 um.
+TOP_SPARE_PLAN := --clusters west=3 --clusters south=6 --clusters centre=13 --clusters north=3 --reach 41 --keepout-reach 70
+
+check-spares-top: $(CHECKED_TOP_DEF)
+	$(SPARE_CHECK) $(TOP_SPARE_PLAN) --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) --def $(CHECKED_TOP_DEF)
+
 # SIGN-OFF
 signoff-top: $(TOP_FINAL_DEF)
 	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP) $(SIGNOFF_ARGS) > $(TOP_BUILD)/signoff.log 2>&1; \
@@ -311,7 +324,8 @@ top_picture = QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$
 TOP_CHECK_DEF ?= $(TOP_FLOORPLAN_DEF)
 # Floorplan figures of release 2.0 (run 022): the tiles counted as solid macros, and the top's own cells
 # over the area that the tiles and SRAMs leave. The shared products of 2.0 left less logic on the fixed
-# outline than at the RTL freeze (78.6% and 45.7%, run 008), so the figures were taken again.
+# outline than at the RTL freeze (78.6% and 45.7%, run 008), so the figures were taken again. Release 2.1
+# keeps them, since its top has 2.0's netlist and its own spares come after the floorplan.
 TOP_SOLID_UTILIZATION := 0.760
 TOP_FREE_UTILIZATION := 0.390
 TOP_CHECK := $(PYTHON) scripts/report_utilization_top.py --tile-def $(TOP_TILE_DEF) \
@@ -352,6 +366,17 @@ picture-top: $(CHECKED_TOP_DEF)
 	QT_QPA_PLATFORM=offscreen TOP_LEFS='$(TOP_PICTURE_LEFS)' TOP_DEF=$(CHECKED_TOP_DEF) TOP_IMAGE=doc/images/pdm_top.png \
 		TOP_RESOLUTION=0.5 openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
+
+# Both levels with their spare clusters framed, for the integration notes
+.PHONY: picture-spares
+picture-spares: $(CHECKED_TOP_DEF) $(TILE_FINAL_DEF)
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(TILE_BUILD)/final/$(TILE).gds --def $(TILE_FINAL_DEF) \
+		$(foreach lef,$(TOP_CELL_LEFS),--lef $(lef)) --width 900 --output doc/images/pdm_tile_spares.png
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(CHECKED_TOP_BUILD)/final/$(TOP).gds --def $(CHECKED_TOP_DEF) \
+		$(foreach lef,$(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF),--lef $(lef)) --block $(TILE) \
+		--block-def $(TILE_FINAL_DEF) --hide 70 --hide 75 --hide 80 --hide 85 --hide 90 --width 3000 \
+		--output doc/images/pdm_top_spares.png
 
 # DROP MAP
 # Pictures of the static drop of both rails from the last sign-off run, 0 to 3% from blue to red:
