@@ -1,25 +1,29 @@
 # MUTANT PROOF OF THE UPDATE PIPELINE RESET
 # rst_n low for 24 cycles of clk reaches rst through its two-flop synchronizer as 22 edges or more, one
-# edge being allowed for metastability at each end.
-FORMAL_BUILD := build/formal/reset_stage
+# edge being allowed for metastability at each end. Twelve edges after the reset every register of the
+# mutant equals the original's, the last being the carrier's exp(-j psi) of the first update.
+FORMAL_BUILD := build/formal/reset_flush
 FORMAL_CPUS ?=
-MUTANT_RESET_CYCLES := 22
-MUTANT_PROOF = $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS) )tests/formal/reset_stage/run.sh
+MUTANT_RESET_EDGES := 22
+MUTANT_WINDOW_EDGES := 12
+MUTANT_PROOF = $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS) )tests/formal/reset_flush/run.sh
 
 .PHONY: mutant-proof mutant-proof-bad-input
 
 mutant-proof:
-	@$(MUTANT_PROOF) $(FORMAL_BUILD)/proof $(MUTANT_RESET_CYCLES)
+	@$(MUTANT_PROOF) $(FORMAL_BUILD)/proof $(MUTANT_RESET_EDGES) $(MUTANT_WINDOW_EDGES)
 
-# The mutant needs nine edges of reset to empty its pipeline, so a reset of eight must end in a
-# counterexample from the reset itself, not in an induction that fails to close.
+# The mutant needs nine edges of reset to empty its pipeline. After a reset of eight it still holds an
+# update, which its carrier schedule takes at the first edge without reset. The window run must end in
+# that counterexample, at step 8, and not in a time-out.
 mutant-proof-bad-input:
-	@$(MUTANT_PROOF) $(FORMAL_BUILD)/bad_input 8; \
-		status=$$?; \
-		if [ $$status = 0 ]; then echo "the proof passed a reset of eight cycles"; exit 1; fi; \
+	@mkdir -p $(FORMAL_BUILD)
+	@$(MUTANT_PROOF) $(FORMAL_BUILD)/bad_input 8 $(MUTANT_WINDOW_EDGES) > $(FORMAL_BUILD)/bad_input.log; \
+		status=$$?; cat $(FORMAL_BUILD)/bad_input.log; \
+		if [ $$status = 0 ]; then echo "the proof passed a reset of eight edges"; exit 1; fi; \
 		if [ $$status != 1 ]; then echo "the proof ended with $$status, not with a counterexample"; exit 1; fi
-	@grep -q "returned FAIL for basecase" $(FORMAL_BUILD)/bad_input/sby.log \
-		|| { echo "the counterexample does not start from the reset"; exit 1; }
+	@grep -qx "failed assertion same\.u_carrier\.tone_load at step 8" $(FORMAL_BUILD)/bad_input.log \
+		|| { echo "the counterexample is not the carrier taking the mutant's update at step 8"; exit 1; }
 	@echo "refused as expected"
 
 # TONE AMPLITUDE SWEEP

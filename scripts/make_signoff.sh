@@ -44,6 +44,11 @@ signoff_level() {
   signoff run signoff/$1.toml -j $2 --out build/signoff/$1 ${SIGNOFF_ARGS---record}
 }
 
+# MUTANT PROOF
+# It reads only the RTL, so it runs beside the levels on cores of its own.
+step mutant-proof mutant-proof make "${make_args[@]}" FORMAL_CPUS=12-14 mutant-proof &
+proof_job=$!
+
 # LEVELS
 # The tile's sign-off runs beside the top's flow, and the top's sign-off beside the own checks. Flat
 # timing reads the parasitics of both sign-off runs, so it comes last.
@@ -79,7 +84,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
     step check-views views make "${make_args[@]}" check-views
   fi
 fi
-step mutant-proof mutant-proof make "${make_args[@]}" mutant-proof
+wait $proof_job
 step mutant-sweep mutant-sweep make "${make_args[@]}" mutant-sweep
 step mutant-tone-proof mutant-tone-proof make "${make_args[@]}" mutant-tone-proof
 
