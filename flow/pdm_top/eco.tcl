@@ -84,7 +84,9 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUFFERS
 # Sign-off wants a buffer between every data input and its logic. The flow's port buffering leaves out
 # rst_n, whose loads are the two reset synchronizers, and on the 2.0 placement the hold buffer that
-# stood there went with the setup repair (run 022). An input whose loads include no buffer gets one here.
+# stood there went with the setup repair (run 022). On the 2.1 placement hresetn, hwdata[3] and hwdata[8]
+# drove a buffer and logic beside it (run 026). An input that drives anything but buffers gets one here,
+# ahead of all its loads.
 set buffered 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -96,7 +98,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   foreach load $loads {
     if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} { incr buffers }
   }
-  if {$buffers > 0} continue
+  if {$buffers == [llength $loads]} continue
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer
   incr buffered
 }
