@@ -30,10 +30,32 @@ foreach line [lrange $unmatched 0 19] { puts "  - $line" }
 # CONSTRAINTS
 check_setup -verbose > $reports/check_setup.rpt
 set channel [open $reports/check_setup.rpt]
-set warnings [regexp -all -inline -line {^Warning: .*$} [read $channel]]
+set report [split [read $channel] "\n"]
 close $channel
+
+# The spare flops have their clocks tied low, so a warning that lists only their clock pins is theirs.
+set warnings {}
+set spare_pins 0
+set warning ""
+set items {}
+foreach line [concat $report [list "Warning: end"]] {
+  if {[regexp {^Warning: } $line]} {
+    if {$warning ne ""} {
+      set spares [llength [lsearch -all -regexp $items {^spare_\S+/CLK$}]]
+      if {[regexp {unclocked} $warning] && [llength $items] > 0 && $spares == [llength $items]} {
+        incr spare_pins $spares
+      } else {
+        lappend warnings $warning
+      }
+    }
+    set warning $line
+    set items {}
+  } elseif {[string trim $line] ne ""} {
+    lappend items [string trim $line]
+  }
+}
 tile_result setup [expr {!$sdc_error && [llength $warnings] == 0}] \
-  "[llength $warnings] warnings from check_setup (unconstrained endpoints, port delays, clocks, loops)"
+  "[llength $warnings] warnings from check_setup (unconstrained endpoints, port delays, clocks, loops), and $spare_pins unclocked spare flop clock pins"
 foreach line $warnings { puts "  - $line" }
 
 # PLACEMENT
