@@ -11,13 +11,13 @@ that measured it, as listed in ``runs/``.
 These notes describe release 2.1, which is release 2.0 with spare cells in the base layers of
 both levels: the same pins, pin order, outline, register map and function, so 2.1 drops in for
 2.0. Both levels of 2.1 pass the sign-off command and the checks of the project's own from one
-``make signoff`` run on a clean checkout (run 026). Figures of the top name run 026 where 2.1
+``make signoff`` run on a clean checkout (run 027). Figures of the top name run 027 where 2.1
 changes them, and otherwise the run that measured them.
 
 Release 2.1
 -----------
 
-The pins do not change: the pin tables below, written again from run 026's final DEFs of both
+The pins do not change: the pin tables below, written again from run 027's final DEFs of both
 levels and from the tile's LEF, equal those of release 2.0 word for word (``make check-pins-top``
 and ``make check-pins-tile``), and both LEFs keep their sizes. What differs is inside:
 
@@ -26,9 +26,9 @@ item                             release 2.0                      release 2.1
 ===============================  ===============================  ===============================
 spare clusters                   none                             8 in each tile, 25 in the top
 top's own cells, synthesized     58,751                           58,751, the same netlist
-top cells, final layout          78,571                           75,033
+top cells, final layout          78,571                           75,038
 tile cells, final layout         15,305                           15,406
-timing models                    run 023's final layout           run 026's final layout, which
+timing models                    run 023's final layout           run 027's final layout, which
                                                                   ``make views`` writes again
 ===============================  ===============================  ===============================
 
@@ -53,10 +53,10 @@ top, north 3         along the output ports, one over each third of them
 =========  ========  ===============================================================
 
 .. image:: images/pdm_top_spares.png
-   :alt: Final pdm_top layout of release 2.1, run 026, with the 25 spare clusters of the top and the 8 of each tile framed
+   :alt: Final pdm_top layout of release 2.1, run 027, with the 25 spare clusters of the top and the 8 of each tile framed
 
 .. image:: images/pdm_tile_spares.png
-   :alt: Final pdm_tile layout of release 2.1, run 026, with its 8 spare clusters framed
+   :alt: Final pdm_tile layout of release 2.1, run 027, with its 8 spare clusters framed
 
 The spares are named ``spare_<cluster>_<cell><index>``, so an ECO finds them by name. Their flops
 are on no scan chain and their clocks are tied low, so the chains, the clock tree and the power of
@@ -178,7 +178,8 @@ Tile pins
 The tile is placed eight times inside the macro and has no pins of the macro's own, but its
 abstract is what the top is built against, so its pins are published too. The tables are written
 by ``scripts/pin_table.py`` from the tile's final DEF of run 023, which is the tile of release
-1.1 (run 015), and with ``--lef`` the same tables come from its LEF abstract. Positions are in the
+1.1 (run 015), and with ``--lef`` the same tables come from its LEF abstract. Release 2.1's tile
+gives the same tables from its final DEF and its LEF (run 027, ``make check-pins-tile``). Positions are in the
 tile's own frame, as placed in R0. The M6 straps are the tile's supply pins and run east to west.
 
 =====  ======================  ======  =====  =====  ============================
@@ -233,26 +234,25 @@ port      func              shift           setup uncertainty  hold uncertainty
 In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
 
 The arrivals below are counted from the clock pins and taken midway between the early and the
-late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 023).
-The tiles' own insertion delay, from their clock pin to their registers, adds 173 ps at SS and
-90 ps at FF (the tile's view, run 023, the layout of run 015), so the tiles' registers land with
-the centre's.
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 027).
+The tiles' own insertion delay, from their clock pin to their registers, adds 164 ps at SS and
+86 ps at FF (the tile's view, run 027), so the tiles' registers land with the centre's.
 
 ==========================  ================  ================
 pins                        SS (ps)           FF (ps)
 ==========================  ================  ================
-``clk`` registers (6,105)   570.8 to 594.2    318.1 to 335.3
-``clk`` port registers      574.0 to 586.1    318.7 to 332.5
-tile clock pins (8)         384.1 to 392.3    219.5 to 228.5
-SRAM clock pins (8 SRAMs)   622.4 to 632.9    342.5 to 350.7
-``hclk`` registers (217)    309.6 to 320.3    170.3 to 179.5
+``clk`` registers (6,105)   538.9 to 561.2    292.2 to 307.2
+``clk`` port registers      542.6 to 555.2    295.7 to 307.1
+tile clock pins (8)         366.1 to 376.0    205.6 to 220.9
+SRAM clock pins (8 SRAMs)   423.5 to 599.9    227.8 to 321.5
+``hclk`` registers (217)    320.0 to 326.6    172.4 to 180.6
 ==========================  ================  ================
 
-The tile clock pins spread over 8.3 ps at SS and 9.0 ps at FF, against 25 ps; the buffers that
-drive the four west tiles' pins are SLVT, which brings those pins level with the east tiles'. The
-spread at the ``clk`` port registers is 8.4 ps at SS and 8.7 ps at FF from their mean, against
-47 ps. The worst slew at a register's clock pin is 40.3 ps at SS. The clock network draws 3.28 mW
-at SS and 5.47 mW at FF (run 023).
+The tile clock pins spread over 9.9 ps at SS and 15.3 ps at FF, against 25 ps. The ECO makes SLVT
+the buffers of the tile pins that it finds late, four of them in run 027. The spread at the ``clk``
+port registers is 6.8 ps at SS and 7.3 ps at FF from their mean, against 47 ps. The worst slew at
+a register's clock pin is 33.4 ps at SS. The clock network draws 3.27 mW at SS and 5.46 mW at FF
+(run 027).
 
 Port budgets
 ------------
@@ -370,17 +370,18 @@ Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid
 rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
 rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
 2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
-final layout of release 2.0 sign-off reads (run 023):
+final layout of release 2.1 sign-off reads (run 027):
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``
 =====================================================  ========  ========
-every group, both rows (``signoff/pdm_top.toml``)      1.22%     1.20%
-every second group of each row, both rows              1.74%     1.89%
+every group, both rows (``signoff/pdm_top.toml``)      1.17%     1.17%
+every second group of each row, both rows              1.64%     1.70%
 (``signoff/pdm_top_sparse_feed.toml``, drop only)
 =====================================================  ========  ========
 
-Release 1.2 read 1.05% and 1.16% with every group (run 018), and release 1.1 1.69% and 1.75% with
+Release 2.0 read 1.22% and 1.20% with every group and 1.74% and 1.89% with the least feed (run
+023). Release 1.2 read 1.05% and 1.16% with every group (run 018), and release 1.1 1.69% and 1.75% with
 the least feed (run 015). Both rows are needed. In a trial of our own on release 1.1's layout,
 every second ``VSS`` group taken from the north row alone read 3.11%.
 The centre block and its SRAMs draw about 2.7 W/mm2. The 3% limit of
@@ -407,7 +408,7 @@ chains     clock   flops each    polarity             path
 Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
 location after placement, so their lengths belong to one layout, and the scan check reads them
 again from every build. The longest chain takes 873 shift cycles, 4.37 us at 200 MHz.
-``make scan-shift-top`` shifted all 48 chains of the final netlist with no failure (run 023).
+``make scan-shift-top`` shifted all 48 chains of the final netlist with no failure (run 027).
 Capture uses the same clocks with ``scan_en`` at 0. No separate capture mode is constrained, and
 no test patterns or fault coverage were produced.
 
@@ -457,28 +458,29 @@ replaces them:
 * The feed of the supply is assumed, as the Supply model above describes.
 * The power figure comes from activity without cell delays, so glitch power is left out.
 * Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
-  tile copy's own parasitics, confirmed the result with +19.0 ps of setup at SS in ``func``,
-  inside a tile, and +10.3 ps of hold at FF in both modes (run 023).
+  tile copy's own parasitics, confirmed the result with +28.2 ps of setup at SS in ``func``,
+  inside a tile, and +11.3 ps of hold at FF in both modes (run 027).
 
 The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
-traced metal to the cells' pins without extracting devices (run 023).
+traced metal to the cells' pins without extracting devices (run 027).
 
 Open
 ----
 
 * The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
   which lost on insertion delay, clock power and tile-pin skew (run 011).
-* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,065 markers in 15 rules
-  that stock blocks break too, which sign-off does not judge (run 023).
-* Sign-off's proof of the final netlist against the RTL left 542 of 23,977 compare points, in
-  the aligner's products among others, resting on 20,000 random cycles (run 023). The project's
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 108,236 markers in 14 rules
+  that stock blocks break too, which sign-off does not judge (run 027).
+* Sign-off's proof of the final netlist against the RTL left 659 of 23,977 compare points, in
+  the aligner's products among others, resting on 20,000 random cycles (run 027). The project's
   own two proofs, through the top's synthesized netlist, prove the final netlist equal to the RTL
-  in full (run 023).
-* Of the top's mutants that the bench leaves, mutant 11 is proved unable to act in operation.
-  Mutant 96, the reset of the update pipeline stuck at 0, has no proof on the 2.0 RTL, and
-  mutant 29, in the shared array's merge, can act where the tone's averages and the inverse are
-  both near full scale, which no bench run drives (run 023). The tile's three, which drop the
-  tile's mask of its registered reset by ``test_mode``, are caught by the testbench's
-  ``test_mode`` run.
+  in full (run 027).
+* Of the top's mutants that the bench leaves, mutant 11 is proved unable to act in operation and
+  mutant 96, the reset of the update pipeline stuck at 0, is proved unable to act after any reset
+  of the specified length (run 027). The bench catches mutant 29 in the shared array's merge
+  since release 2.1. The tile's three, which drop the tile's mask of its registered reset by
+  ``test_mode``, are caught by the testbench's ``test_mode`` run.
+* No fix uses a spare yet. The rules for joining a spare flop to a clock leaf and a chain
+  (specification, Spare cells) are first exercised by the metal-only release.
 * The functional SDC cuts setup from the ``scan_in`` ports to the tiles' ``scan_in`` pins, which
   rests on ``scan_en`` being 0 in operation.

@@ -876,7 +876,7 @@ north      3         along the output ports, one over each third of them
 The regions are those of the floorplan (Sizes and floorplan), taken from the placed tiles. A
 cluster over the output ports of each tile crowded the port buffers in the 2.2 um strip, and the
 placed top of that trial needed more SLVT than the cap of 23% at placement (run 025), so the strip
-keeps three. On the final layout of run 026 the reach adds one cluster, at the west side of the
+keeps three. On the final layout of run 027 the reach adds one cluster, at the west side of the
 centre block, which makes 25 at the top. The flow measures the reach at global placement, and
 legalization and repair move flops by up to 1 um after it, so the final layout is held to 41 um
 at the top.
@@ -1033,7 +1033,9 @@ Besides the spares, four things change in the flow:
   0.75 mW more than in 2.0, over the power goal (run 025). Layout and sign-off time the top
   against the views of the 2.1 tile.
 * The routed top of the first trial read -8.9 ps at SS, its 200 worst endpoints about 35 ps below
-  2.0's, so the top's ECO repairs setup to a margin of 40 ps instead of 5 ps (run 025).
+  2.0's, so the top's ECO repairs setup to a margin of 40 ps instead of 5 ps (run 025). It also
+  buffers every input that drives anything but buffers, where 2.0's rule left inputs that drove a
+  buffer and logic beside it (run 026).
 * The tree builder's double spacing is taken off the clock nets that have a pin in the SRAM
   block, whose pin channels are the most crowded wiring of the top.
 * The SRAMs' signal pins sit on M4 at their pin edge, 48 nm from the ends of the SRAMs' own M4

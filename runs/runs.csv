@@ -23,3 +23,6 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 022,2026-12-26,top,final,42.7,0.0,11.1,0,0,78570,9961.4,"release 2.0: shared products of the tracker in six RTL versions through synthesis and placement (runs/022-release-2.0-shared-products.rst); version 6 at 58,767 synthesized cells taken to the final database by the flow, +42.7 ps setup at SS and +11.1 ps hold at FF in the flow's reports; its own sign-off run found rst_n without a port buffer"
 023,2026-12-26,both,signoff,41.5,0.0,10.3,0,0,78571,9961.5,"release 2.0: make signoff from an empty build at 989c265 in 80 minutes; tile byte-identical to run 015; SIGNOFF PASS on pdm_tile (26 checks) and pdm_top (28 checks) with both 2.0 goals met (58,751 synthesized cells, 127.24 mW); every own check passes but mutant-proof, which signoff/pending lists with mutant 29: MAKE SIGNOFF PASSED"
 024,2026-12-26,both,release,41.5,0.0,10.3,0,0,78571,9961.5,"release 2.0 on run 023's databases with its records (checkout of 63da3e7 beside the locked files, sources as 989c265): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), lock compared, every figure as recorded, both 2.0 goals met; mutant 96's proof and mutant 29 stay open in signoff/pending"
+025,2026-12-26,both,final,39.7,0.0,12.1,0,0,75033,9782.2,"release 2.1 spare cells: trial layouts A to G2 (runs/025-release-2.1-spare-cells.rst); 8 clusters in the tile and 25 in the top; the top synthesized against the tile's view without spares, so its netlist is 2.0's; M5 and V4 blocked just inside the SRAMs' pin edges cleared the faults at the outer SRAMs' pins; flow's reports of trial G2"
+026,2026-12-26,both,signoff,39.7,0.0,12.1,0,0,75033,9782.2,"release 2.1: make signoff from an empty build at 4772ed3; final DEFs as run 025's trial G2; SIGNOFF PASS on pdm_tile (27 checks) and every own check that ran passes, mutant-proof included; the top's sign-off failed electrical on three inputs that drove a buffer and logic, and was stopped after gatesim; tile --release on this build: SIGNOFF PASS, 28 checks"
+027,2026-12-27,both,signoff,44.7,0.0,11.3,0,0,75038,9782.6,"release 2.1: make signoff from an empty build at a8ace4d; top netlist equal to 2.0's; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) with both 2.0 goals met (58,751 synthesized cells, 125.62 mW); every own check passes, mutant-proof included; signoff/pending empty: MAKE SIGNOFF PASSED"
