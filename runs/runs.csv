@@ -26,3 +26,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 025,2026-12-26,both,final,39.7,0.0,12.1,0,0,75033,9782.2,"release 2.1 spare cells: trial layouts A to G2 (runs/025-release-2.1-spare-cells.rst); 8 clusters in the tile and 25 in the top; the top synthesized against the tile's view without spares, so its netlist is 2.0's; M5 and V4 blocked just inside the SRAMs' pin edges cleared the faults at the outer SRAMs' pins; flow's reports of trial G2"
 026,2026-12-26,both,signoff,39.7,0.0,12.1,0,0,75033,9782.2,"release 2.1: make signoff from an empty build at 4772ed3; final DEFs as run 025's trial G2; SIGNOFF PASS on pdm_tile (27 checks) and every own check that ran passes, mutant-proof included; the top's sign-off failed electrical on three inputs that drove a buffer and logic, and was stopped after gatesim; tile --release on this build: SIGNOFF PASS, 28 checks"
 027,2026-12-27,both,signoff,44.7,0.0,11.3,0,0,75038,9782.6,"release 2.1: make signoff from an empty build at a8ace4d; top netlist equal to 2.0's; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) with both 2.0 goals met (58,751 synthesized cells, 125.62 mW); every own check passes, mutant-proof included; signoff/pending empty: MAKE SIGNOFF PASSED"
+028,2026-12-27,both,release,44.7,0.0,11.3,0,0,75038,9782.6,"release 2.1 on run 027's databases with its records (run 027's checkout beside the locked files, sources as a8ace4d, records as 2b0543a): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), lock compared, every figure as recorded, both 2.0 goals met; signoff/pending empty"
