@@ -609,6 +609,7 @@ include scripts/views.mk
 include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
 include scripts/formal.mk
+include scripts/residual_sweep.mk
 include eco/eco.mk
 include scripts/equiv_final.mk
 
