@@ -98,12 +98,16 @@ offset   name            type  reset       fields
                                            [8] ``ACQUIRE``, [9] ``RESTART`` (commands)
 0x08     ``TONE_STEP``   RW    0x00000400  [15:0] ``F``
 0x0C     ``AVERAGE``     RW    0x00000806  [3:0] ``AVG_SHIFT``, [11:8] ``LOOP_AVG_SHIFT``
-0x10     ``GAIN``        RW    0x00000414  [4:0] ``MU_SHIFT``, [11:8] ``LOOP_INTERVAL``
+0x10     ``GAIN``        RW    0x00000414  [4:0] ``MU_SHIFT``, supported from 15 up for
+                                           a pilot within the tone's range of 32 LSBs,
+                                           [11:8] ``LOOP_INTERVAL``
 0x14     ``OFFSET``      RW    0x00000000  [10:0] offset override and start of acquisition
 0x18     ``DRIFT``       RW    0x00000000  [15:0] ``DRIFT_LIMIT``, 0 turns the alarm off
 0x20     ``STATUS``      RO    0x00000000  [10:0] ``D``, [16] ``ACQUIRING``, [17] ``LOCKED``,
-                                           [18] ``TIMEOUT``, [19] ``CONFIGURED``,
-                                           [20] ``DRIFT``
+                                           [18] ``TIMEOUT``, [19] ``CONFIGURED``, set
+                                           once a transfer has been applied since the
+                                           compute reset (a fabric reset alone leaves
+                                           it), [20] ``DRIFT``
 0x24     ``TONE``        RO    0x00000000  [15:0] ``T`` real, [31:16] ``T`` imaginary,
                                            sign-extended
 0x28     ``PHASE``       RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[19:4]``
@@ -113,6 +117,11 @@ Unlisted bits read as 0. The command bits read as 0. Writing 1 to a command bit 
 pending, which takes a write that includes byte lane 1 of ``CTRL``. ``OFFSET`` stores its 11
 bits as written, and values above 2,000 apply as 2,000. A pending command goes with the next transfer and is then cleared, so two commands
 before one transfer act once. ``AVG_SHIFT`` and ``LOOP_AVG_SHIFT`` above 12 act as 12.
+
+Smaller ``MU_SHIFT`` values are not supported, because they can drive the inverse Jones matrix
+out of SU(2) for good (Clarence-PDM specification, LMS step). ``AVG_SHIFT`` 7 and above suit the
+override only: the tone averages then delay the estimate by more than the offset can make up
+(Clarence-PDM specification, Delay loop).
 
 ``DRIFT`` is new in release 1.2, which also changes ``ID`` and adds ``STATUS[20]``. ``DRIFT``
 sets when the residual that ``PHASE`` shows exceeds ``DRIFT_LIMIT`` while the loop is locked,
@@ -129,7 +138,7 @@ shadows changed, whatever its byte lanes and even if no field changes. At an edg
 synchronized compute reset is low, and the shadows are marked changed, a command is pending or
 a forced transfer is due, the bank takes the shadows and the pending commands as they stand
 before the edge, ``req`` toggles, and the marks clear. A write at the same edge marks the
-shadows changed again.
+shadows changed again, and a command written at that edge stays pending for the next transfer.
 
 The compute side applies a bank at the first edge of ``clk`` at which the synchronized ``req``
 differs from ``ack``. All fields take effect at that edge:
@@ -166,12 +175,13 @@ Resets
 =====================================  =================================================
 event                                  outcome
 =====================================  =================================================
-``rst_n`` alone                        compute control and ``DRIFT`` cleared; shadows kept;
-                                       a forced transfer follows the reset and restarts
-                                       acquisition
-``hresetn`` alone                      shadows and status copy to reset values; the forced
-                                       transfer applies the reset values and restarts
-                                       acquisition
+``rst_n`` alone                        compute control, ``DRIFT`` and the synchronizers of
+                                       ``req`` and ``sack`` cleared; shadows kept; a forced
+                                       transfer follows the reset and restarts acquisition
+``hresetn`` alone                      shadows and status copy to reset values, pending
+                                       commands and the synchronizers of ``ack`` and
+                                       ``sreq`` cleared; the forced transfer applies the
+                                       reset values and restarts acquisition
 ``rst_n`` during a register transfer   the transfer is dropped; the forced transfer after
                                        the reset carries the shadows, whole
 ``hresetn`` during a transfer          the bank is held, so the compute side applies either

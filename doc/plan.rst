@@ -26,7 +26,8 @@ All values are two's-complement integers. We write
 * ``conj(z)`` for the complex conjugate, and products of complex values in full.
 
 Every product and every sum below is exact. Widths are chosen so that no intermediate result
-can overflow. Only the steps that say ``asr``, ``rne`` or ``sat`` lose information.
+can overflow, except ``vx`` with ``(a, b)`` outside SU(2) (Jones tracker and carrier unit). Only
+the steps that say ``asr``, ``rne`` or ``sat`` lose information.
 
 Samples are 8-bit I and Q. The coefficient width ``COEF_WIDTH`` (written ``CW``) is a
 parameter of the package ``pdm_pkg``. It may be 8 to 11. Coefficients carry ``CF = CW - 2``
@@ -207,6 +208,11 @@ The update computes, from the averages and ``(a, b)`` as they stand before edge 
   part ``sat(rne(., 23 - CF), CW)``;
 * the tone amplitude ``T``, each part ``sat(rne(e * vx, 22 - CF), CW)``.
 
+While ``(a, b)`` stays in SU(2), ``|vx|`` and ``|vy|`` are at most ``2**16`` and fit their 19
+bits. Outside it their parts approach ``2**18``. Only ``Im(vx)`` can reach ``2**18``, when every
+part of ``a``, ``b``, ``cx`` and ``cy`` is ``-2**15``, and its 19 bits then wrap it to
+``-2**18``, which turns ``psi`` by half a turn.
+
 The bundle enters the launch register at edge ``u + 11`` and the tile coefficient registers at
 edge ``u + 12``.
 
@@ -241,9 +247,19 @@ tone leaves nothing in Y. With ``vx`` and ``vy`` of the update and ``M = MU_SHIF
 edge ``u + 5``. A ``RESTART`` applied at edges ``u + 2`` to ``u + 5`` drops the result, so a
 restart is never overwritten by a step computed from the old inverse.
 
-The step is a small rotation in SU(2) followed by one Newton step of normalization, so the
-inverse stays unitary however far the polarization turns. No update is lost, because the
-next one reads ``(a, b)`` after edge ``u + 5``.
+The step is a rotation by ``beta * 2**-14``, which multiplies ``|a|**2 + |b|**2`` by
+``1 + |beta * 2**-14|**2``, followed by one Newton step of normalization, which scales ``(a, b)``
+by about ``(3 - n) / 2``. While the rotation is small, that is while
+``|vx| * |vy| * 2**-(M + 14)`` is well below 1, the inverse stays in SU(2) however far the
+polarization turns. In SU(2) ``|vx| * |vy|`` is at most half of ``|cx|**2 + |cy|**2``, which a
+pilot of 32 LSBs, the top of the tone's range, makes about ``2**28``, so the rotation can reach
+``2**(13 - M)``. For a pilot within that range ``MU_SHIFT`` 15 and above are supported. Smaller
+values are not. Behind a polarization rotation a pilot of 32 LSBs made a step move
+``|a|**2 + |b|**2`` by up to 0.02 at 14 and 0.66 at 13, and below that a step can take it so far
+from 1 that the Newton step no longer brings it back, which drives ``(a, b)`` out of SU(2) for
+good, until a ``RESTART``.
+
+No update is lost, because the next one reads ``(a, b)`` after edge ``u + 5``.
 
 Shared products
 ~~~~~~~~~~~~~~~
@@ -385,6 +401,15 @@ The delay loop finds the offset at which the coefficients meet the samples they 
 measured on. It runs only during acquisition, while ``out_valid`` stays low, and then holds
 the offset. The FEC decoder therefore never sees a slip of the stream.
 
+The tone averages make the estimate lag the samples by about ``2**K`` words, their group delay
+of ``2**K - 1`` with ``K = AVG_SHIFT``, which together with the lag of the carrier path must stay
+within the 2,000 samples of ``D`` for the loop to align. A coefficient set reaches the tiles 15 to
+18 edges, 16.5 on average, after the capture of the newest word in its averages (Carrier
+latency), and a word reaches the tile input register ``7 + q`` edges after its capture (Offset
+and lanes), so the carrier path lags by 9.5 words and the loop aligns near
+``D = 16 * (2**K + 8.5)`` samples: 1,160 at ``K = 6`` and 2,184 at ``K = 7``. ``AVG_SHIFT`` 7
+and above therefore suit the override only.
+
 Residual
 ~~~~~~~~
 
@@ -395,7 +420,8 @@ takes the bundle's tone phase and ``S`` takes ``F``, and at other edges ``R`` ad
 
 ``m = (C11 * x + C12 * y) * (c - j s)`` with ``(c, s) = trig(R)``,
 
-which carries ``CF + 9`` fraction bits. Three edges after the launch, a valid word updates
+which carries ``CF + 9`` fraction bits. Three edges after the launch, a word whose aligned flag
+is set, during acquisition too, updates
 
 ``Mr = Mr + asr(asr(m, CF + 5) - Mr, KL)``
 
@@ -417,8 +443,9 @@ at each edge during acquisition at which the low ``LOOP_INTERVAL + 4`` bits of t
 ones, so the first comes ``2**(LOOP_INTERVAL + 4)`` edges after the start. At a decision, the
 direction is
 ``sign(Im(Mr)) * sign(Rt)``, with ``sign(0) = 0``. A direction of +1 raises ``D`` by 2, and
--1 lowers it by 2, within 0 to 2,000. Data that leaves ahead of its estimate shows a residual
-with the sign of the phase rate, so the offset grows.
+-1 lowers it by 2, within 0 to 2,000; a step past a bound stops at it (1,999 + 2 gives 2,000,
+and 1 - 2 gives 0). Data that leaves ahead of its estimate shows a residual with the sign of
+the phase rate, so the offset grows.
 
 A decision whose direction is the opposite of the last nonzero one is a reversal. At the
 fourth reversal, or at the 256th decision, acquisition ends and ``D`` holds after the step of
@@ -431,8 +458,9 @@ that carries the ``ACQUIRE`` command, and when it applies the first transfer aft
 reset. With ``LOOP_EN`` clear there is no acquisition, and ``D`` follows ``OFFSET`` at every
 applied transfer, as an override, which also clears ``LOCKED`` and ``TIMEOUT``. A transfer with
 ``LOOP_EN`` set that is neither an ``ACQUIRE`` nor the first after a reset leaves the loop as it
-is. An applied transfer takes precedence over a decision at the same edge. ``OFFSET`` values
-above 2,000 apply as 2,000.
+is. A transfer that starts acquisition or clears ``LOOP_EN`` takes precedence over a decision
+at the same edge, and any other transfer leaves the decision to act. ``OFFSET`` values above
+2,000 apply as 2,000.
 
 ``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
 until the first transfer is applied.
@@ -502,9 +530,13 @@ never resets a domain. Only control state is reset, not data registers.
 reset        minimum length                            what it clears
 ===========  ========================================  =======================================
 ``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``    compute control, flags, loops, ``ack``,
-                                                       ``sreq``, tiles' valid pipeline
-``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    shadows to their reset values, ``req``,
-                                                       ``sack``, status copy
+                                                       ``sreq``, tiles' valid pipeline, and
+                                                       the synchronizers of ``req`` and
+                                                       ``sack``
+``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    shadows to their reset values, pending
+                                                       commands, ``req``, ``sack``, status
+                                                       copy, and the synchronizers of ``ack``
+                                                       and ``sreq``
 ===========  ========================================  =======================================
 
 The lengths let each side see the other's reset through its synchronizer and clear its
