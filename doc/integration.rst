@@ -109,7 +109,7 @@ timing models of the top    run 015                       run 018, within 3.8 ps
 ==========================  ============================  ============================================
 
 The alarm sets at an edge at which ``LOCKED`` is set, ``DRIFT_LIMIT`` is not 0 and the magnitude
-of ``Im(Mr)[19:4]`` exceeds ``DRIFT_LIMIT``, and stays set until acquisition starts, an applied
+of ``Im(Mr)[31:16]`` exceeds ``DRIFT_LIMIT``, and stays set until acquisition starts, an applied
 transfer clears ``LOOP_EN``, or the compute reset. The Clarence-PDM specification (Drift alarm)
 gives the edge cases. Every 1.1 cell of the top keeps its place and size. The ECO added 440 cells,
 removed 67 and rerouted 901 nets (run 018).

@@ -36,9 +36,10 @@ port               width  dir     function
 =================  =====  ======  =========================================================
 
 There is no back-pressure on either sample bus. A word is taken at every edge of ``clk``. An
-output word is valid only if every input word that supplies one of its samples was valid, the
-offset did not change at its read, the compute domain has applied a register transfer since
-its reset, and acquisition is not running.
+output word is valid only if every input word that supplies one of its samples was valid and,
+at its read, the offset did not change, the compute domain had applied a register transfer
+since its reset and acquisition was not running. Every valid word has the tone removed at the
+phase of its own samples, also right after a change of the offset or of ``TONE_STEP``.
 
 Ports of pdm_tile
 -----------------
@@ -110,7 +111,7 @@ offset   name            type  reset       fields
                                            it), [20] ``DRIFT``
 0x24     ``TONE``        RO    0x00000000  [15:0] ``T`` real, [31:16] ``T`` imaginary,
                                            sign-extended
-0x28     ``PHASE``       RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[19:4]``
+0x28     ``PHASE``       RO    0x00000000  [15:0] ``psi``, [31:16] ``Im(Mr)[31:16]``
 =======  ==============  ====  ==========  ==============================================
 
 Unlisted bits read as 0. The command bits read as 0. Writing 1 to a command bit makes it

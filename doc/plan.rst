@@ -131,12 +131,20 @@ Launch and broadcast
 
 The launch register holds the aligned word, its valid flag, and the coefficient bundle of the
 carrier unit: four complex coefficients ``C11``, ``C12``, ``C21``, ``C22``, the complex tone
-amplitude ``T``, the tone phase, the tone step and a load strobe. The bundle is loaded every
-fourth cycle, with the strobe high in the cycle that follows. Its tone phase and its step are
-those of the word launched at the same edge. The launched valid flag is the aligned word's flag
-while the compute domain is configured and not acquiring, both as they stand before the launch
-edge. The compute reset clears the bundle, so the coefficients and ``T`` read as 0 until the
-first update reaches the launch register.
+amplitude ``T``, the tone phase, the tone step and a load strobe. The coefficients and ``T``
+are loaded every fourth cycle, with an update's result. The tone phase and step are loaded with
+them, and also at every edge that launches a word whose phase is not the phase of the word
+before it plus ``16 * S``, or whose step is not ``S``, where ``S`` is the step that the register
+holds. That happens after every change of ``D``, at the end of every acquisition and after a
+change of ``TONE_STEP``. The phase and step loaded are those of the word launched at the same
+edge, and the strobe is high in the cycle after each load. The compute reset clears the bundle
+and holds the strobe high, so the tiles take the cleared bundle, and the coefficients and ``T``
+read as 0 until the first update reaches the launch register.
+
+The launched valid flag is the aligned word's flag while the compute domain was configured and
+not acquiring, both as they stood before the read edge of the word's ``cur``, the edge whose
+``D`` the word took. A word read with the offset of an acquisition therefore never leaves
+valid.
 
 Lanes 0 to 7 go west and lanes 8 to 15 east. Each side is a 256-bit bus in which the lanes of
 the innermost tile are the low 64 bits. Every tile takes its own 64 bits and drives the rest
@@ -156,7 +164,9 @@ The tile keeps a 16-bit phase ``p0`` for its lane ``2k`` and a step ``f``, with
 ``k = tile_index``. At an edge with ``coef_load``, ``f`` takes ``coef_step`` and ``p0`` takes
 ``coef_phase + 2k * coef_step``. At other edges ``p0`` advances by ``16 * f``. The phase of
 lane ``2k + 1`` is ``p0 + f``. Both are taken modulo ``2**16`` and belong to the word that the
-input register holds after the same edge.
+input register holds after the same edge. Since the launch register reloads the phase wherever
+the count breaks, every lane of every word gets ``F * n`` of its own sample ``n``, with ``F`` as
+it stood at the word's read.
 
 For each of its two samples ``(x, y)`` the tile computes
 
@@ -181,9 +191,9 @@ from the lane's samples ``x`` and ``y``
 18-bit complex values registered at edge ``W + 1`` with the word's valid flag. At edge
 ``W + 2`` a valid product updates the averages
 
-``Ax = Ax + asr(16 * px - Ax, K)`` and ``Ay = Ay + asr(16 * py - Ay, K)``
+``Ax = Ax + asr(2**12 * px - Ax, K)`` and ``Ay = Ay + asr(2**12 * py - Ay, K)``
 
-separately for real and imaginary parts, with 24-bit registers and ``K = AVG_SHIFT`` as it
+separately for real and imaginary parts, with 32-bit registers and ``K = AVG_SHIFT`` as it
 stands before edge ``W + 2``. An invalid word leaves them as they are. The compute reset clears
 them. Word 0 takes its phase with ``F`` from the last cycle of the reset.
 
@@ -198,7 +208,7 @@ constrained.
 
 The update computes, from the averages and ``(a, b)`` as they stand before edge ``u``,
 
-* ``cx = sat(asr(Ax, 4), 16)`` and ``cy = sat(asr(Ay, 4), 16)``, for each part;
+* ``cx = sat(asr(Ax, 12), 16)`` and ``cy = sat(asr(Ay, 12), 16)``, for each part;
 * ``vx = asr(a * cx + b * cy, 14)`` and ``vy = asr(conj(a) * cy - conj(b) * cx, 14)``,
   19-bit complex values;
 * the carrier phase ``psi``, the angle of ``vx`` by CORDIC vectoring, as below;
@@ -398,8 +408,8 @@ Delay loop
 ----------
 
 The delay loop finds the offset at which the coefficients meet the samples they were
-measured on. It runs only during acquisition, while ``out_valid`` stays low, and then holds
-the offset. The FEC decoder therefore never sees a slip of the stream.
+measured on. It runs only during acquisition, whose words leave invalid, and then holds the
+offset. The FEC decoder therefore never sees a slip of the stream.
 
 The tone averages make the estimate lag the samples by about ``2**K`` words, their group delay
 of ``2**K - 1`` with ``K = AVG_SHIFT``, which together with the lag of the carrier path must stay
@@ -414,26 +424,30 @@ Residual
 ~~~~~~~~
 
 A second correlator takes lane 0 of every launched word, with the phase ``R`` that tile 0
-will give it. ``R`` is a copy of the tile phase: at an edge that loads the launch bundle it
-takes the bundle's tone phase and ``S`` takes ``F``, and at other edges ``R`` advances by
-``16 * S``. With ``C11`` and ``C12`` of the launch register,
+gives it, which is the word's own phase (Launch and broadcast). With ``C11`` and ``C12`` of
+the launch register,
 
 ``m = (C11 * x + C12 * y) * (c - j s)`` with ``(c, s) = trig(R)``,
 
 which carries ``CF + 9`` fraction bits. Three edges after the launch, a word whose aligned flag
 is set, during acquisition too, updates
 
-``Mr = Mr + asr(asr(m, CF + 5) - Mr, KL)``
+``Mr = Mr + asr(asr(m, CF - 7) - Mr, KL)``
 
-per part, with 20-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual. The
-carrier phase register ``psi`` takes the CORDIC result at edge ``u + 7``. At edge ``u + 8`` the
-rate average takes its change,
+per part, with 32-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual, with
+16 fraction bits. The carrier phase register ``psi`` takes the CORDIC result at edge ``u + 7``.
+At edge ``u + 8`` the rate average takes its change,
 
 ``dpsi`` = ``psi - psi_previous`` as a 16-bit signed value, and
-``Rt = Rt + asr(64 * dpsi - Rt, KL)`` in 24 bits,
+``Rt = Rt + asr(2**12 * dpsi - Rt, KL)`` in 28 bits,
 
 and ``psi_previous`` takes ``psi``. Both averages run at all times, and the compute reset clears
 them with ``psi`` and ``psi_previous``. ``KL`` is taken as it stands before each update edge.
+
+Every average of the loop and of the tone estimator keeps at least 12 fraction bits below the
+unit of what it averages (the sample for ``Mr``, the product for ``Ax`` and ``Ay``, the change
+of ``psi`` for ``Rt``). The floor of ``asr`` then leaves it less than one unit below its input
+at any shift up to 12, so it settles within one unit of the mean of its input.
 
 Steps and lock
 ~~~~~~~~~~~~~~
@@ -462,15 +476,15 @@ is. A transfer that starts acquisition or clears ``LOOP_EN`` takes precedence ov
 at the same edge, and any other transfer leaves the decision to act. ``OFFSET`` values above
 2,000 apply as 2,000.
 
-``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
-until the first transfer is applied.
+``out_valid`` is the valid flag of the word, low for words read during acquisition and for words
+read from the compute reset until the first transfer is applied.
 
 Drift alarm
 ~~~~~~~~~~~
 
 Once acquisition ends the loop holds ``D``, so a later loss of alignment shows only in the
 residual. The drift alarm reports it to the firmware as ``STATUS[20]`` (``DRIFT``). We compare
-the magnitude of ``Im(Mr)[19:4]``, the residual that ``PHASE`` shows, with ``DRIFT_LIMIT``, the
+the magnitude of ``Im(Mr)[31:16]``, the residual that ``PHASE`` shows, with ``DRIFT_LIMIT``, the
 16-bit limit that the register transfer applies together with the other settings. ``DRIFT``
 sets at an edge at which, as they stand before that edge,
 
@@ -492,7 +506,7 @@ The edge cases are these:
   the new limit and falls back by that edge leaves ``DRIFT`` clear.
 * The magnitude is taken in 17 bits, so the most negative residual, -32768, reads 32768. It
   exceeds every limit up to 32767, and a limit of 32768 or more never sets the alarm. ``Mr``
-  moves towards values within plus or minus ``2**15``, so ``Im(Mr)[19:4]`` stays within
+  moves towards values within plus or minus ``2**27``, so ``Im(Mr)[31:16]`` stays within
   plus or minus 2,048 in operation and this case is never reached from the ports.
 
 Control

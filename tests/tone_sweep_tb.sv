@@ -12,7 +12,6 @@ module tone_sweep_tb;
   logic signed [COEF_WIDTH-1:0] tone_re, tone_im;
   logic signed [COEF_WIDTH-1:0] unused [8];
   logic unused_load;
-  logic [15:0] unused_step;
   bit flip_angle;
   int tap = 5;
   int largest = -100000;
@@ -40,11 +39,11 @@ module tone_sweep_tb;
     .vector_hold (1'b1), .angle_valid (1'b1),
     .angle (flip_angle ? -angle : angle),
     .vector_re (delayed_re[tap]), .vector_im (delayed_im[tap]),
-    .inv_a_re ('0), .inv_a_im ('0), .inv_b_re ('0), .inv_b_im ('0), .tone_step ('0),
+    .inv_a_re ('0), .inv_a_im ('0), .inv_b_re ('0), .inv_b_im ('0),
     .bundle_load (unused_load),
     .bundle_c11_re (unused[0]), .bundle_c11_im (unused[1]), .bundle_c12_re (unused[2]), .bundle_c12_im (unused[3]),
     .bundle_c21_re (unused[4]), .bundle_c21_im (unused[5]), .bundle_c22_re (unused[6]), .bundle_c22_im (unused[7]),
-    .bundle_tone_re (tone_re), .bundle_tone_im (tone_im), .bundle_step (unused_step)
+    .bundle_tone_re (tone_re), .bundle_tone_im (tone_im)
   );
 
   // every vector on the edge of the 19-bit square, in scrambled order, then random ones

@@ -15,7 +15,6 @@ module reset_flush_miter
   input  logic signed [7:0]     launch_y_im,
   input  logic                  launch_word_valid,
   input  logic [15:0]           launch_phase,
-  input  logic [15:0]           aligned_step,
   input  logic [15:0]           cfg_tone_step,
   input  logic [3:0]            cfg_avg_shift,
   input  logic [3:0]            cfg_loop_avg_shift,
@@ -29,7 +28,7 @@ module reset_flush_miter
   input  logic [15:0]           cfg_drift_limit
 );
 
-  localparam int OUTPUT_BITS = 11 + 5 + 10 * COEF_WIDTH + 16 * 3;
+  localparam int OUTPUT_BITS = 11 + 5 + 10 * COEF_WIDTH + 16 * 2;
 
   logic rst;
 
@@ -65,7 +64,6 @@ module reset_flush_miter
     .launch_y_im        (launch_y_im),
     .launch_word_valid  (launch_word_valid),
     .launch_phase       (launch_phase),
-    .aligned_step       (aligned_step),
     .cfg_tone_step      (cfg_tone_step),
     .cfg_avg_shift      (cfg_avg_shift),
     .cfg_loop_avg_shift (cfg_loop_avg_shift),
@@ -93,9 +91,8 @@ module reset_flush_miter
     .bundle_c22_im      (original_outputs[16 + 7 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_re     (original_outputs[16 + 8 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_im     (original_outputs[16 + 9 * COEF_WIDTH +: COEF_WIDTH]),
-    .bundle_step        (original_outputs[16 + 10 * COEF_WIDTH +: 16]),
-    .status_psi         (original_outputs[32 + 10 * COEF_WIDTH +: 16]),
-    .status_residual    (original_outputs[48 + 10 * COEF_WIDTH +: 16])
+    .status_psi         (original_outputs[16 + 10 * COEF_WIDTH +: 16]),
+    .status_residual    (original_outputs[32 + 10 * COEF_WIDTH +: 16])
   );
 
   pdm_loops_mutant u_mutant (
@@ -111,7 +108,6 @@ module reset_flush_miter
     .launch_y_im        (launch_y_im),
     .launch_word_valid  (launch_word_valid),
     .launch_phase       (launch_phase),
-    .aligned_step       (aligned_step),
     .cfg_tone_step      (cfg_tone_step),
     .cfg_avg_shift      (cfg_avg_shift),
     .cfg_loop_avg_shift (cfg_loop_avg_shift),
@@ -139,9 +135,8 @@ module reset_flush_miter
     .bundle_c22_im      (mutant_outputs[16 + 7 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_re     (mutant_outputs[16 + 8 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_im     (mutant_outputs[16 + 9 * COEF_WIDTH +: COEF_WIDTH]),
-    .bundle_step        (mutant_outputs[16 + 10 * COEF_WIDTH +: 16]),
-    .status_psi         (mutant_outputs[32 + 10 * COEF_WIDTH +: 16]),
-    .status_residual    (mutant_outputs[48 + 10 * COEF_WIDTH +: 16])
+    .status_psi         (mutant_outputs[16 + 10 * COEF_WIDTH +: 16]),
+    .status_residual    (mutant_outputs[32 + 10 * COEF_WIDTH +: 16])
   );
 
   // RESET AND WINDOW

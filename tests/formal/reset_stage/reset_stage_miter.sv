@@ -15,7 +15,6 @@ module reset_stage_miter
   input  logic signed [7:0]     launch_y_im,
   input  logic                  launch_word_valid,
   input  logic [15:0]           launch_phase,
-  input  logic [15:0]           aligned_step,
   input  logic [15:0]           cfg_tone_step,
   input  logic [3:0]            cfg_avg_shift,
   input  logic [3:0]            cfg_loop_avg_shift,
@@ -28,7 +27,7 @@ module reset_stage_miter
   input  logic [10:0]           cmd_offset
 );
 
-  localparam int OUTPUT_BITS = 11 + 4 + 10 * COEF_WIDTH + 16 * 3;
+  localparam int OUTPUT_BITS = 11 + 4 + 10 * COEF_WIDTH + 16 * 2;
 
   // WORD COUNTER
   logic [511:0] word;
@@ -63,7 +62,6 @@ module reset_stage_miter
     .launch_y_im        (launch_y_im),
     .launch_word_valid  (launch_word_valid),
     .launch_phase       (launch_phase),
-    .aligned_step       (aligned_step),
     .cfg_tone_step      (cfg_tone_step),
     .cfg_avg_shift      (cfg_avg_shift),
     .cfg_loop_avg_shift (cfg_loop_avg_shift),
@@ -89,9 +87,8 @@ module reset_stage_miter
     .bundle_c22_im      (original_outputs[15 + 7 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_re     (original_outputs[15 + 8 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_im     (original_outputs[15 + 9 * COEF_WIDTH +: COEF_WIDTH]),
-    .bundle_step        (original_outputs[15 + 10 * COEF_WIDTH +: 16]),
-    .status_psi         (original_outputs[31 + 10 * COEF_WIDTH +: 16]),
-    .status_residual    (original_outputs[47 + 10 * COEF_WIDTH +: 16])
+    .status_psi         (original_outputs[15 + 10 * COEF_WIDTH +: 16]),
+    .status_residual    (original_outputs[31 + 10 * COEF_WIDTH +: 16])
   );
 
   pdm_loops_mutant u_mutant (
@@ -107,7 +104,6 @@ module reset_stage_miter
     .launch_y_im        (launch_y_im),
     .launch_word_valid  (launch_word_valid),
     .launch_phase       (launch_phase),
-    .aligned_step       (aligned_step),
     .cfg_tone_step      (cfg_tone_step),
     .cfg_avg_shift      (cfg_avg_shift),
     .cfg_loop_avg_shift (cfg_loop_avg_shift),
@@ -133,9 +129,8 @@ module reset_stage_miter
     .bundle_c22_im      (mutant_outputs[15 + 7 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_re     (mutant_outputs[15 + 8 * COEF_WIDTH +: COEF_WIDTH]),
     .bundle_tone_im     (mutant_outputs[15 + 9 * COEF_WIDTH +: COEF_WIDTH]),
-    .bundle_step        (mutant_outputs[15 + 10 * COEF_WIDTH +: 16]),
-    .status_psi         (mutant_outputs[31 + 10 * COEF_WIDTH +: 16]),
-    .status_residual    (mutant_outputs[47 + 10 * COEF_WIDTH +: 16])
+    .status_psi         (mutant_outputs[15 + 10 * COEF_WIDTH +: 16]),
+    .status_residual    (mutant_outputs[31 + 10 * COEF_WIDTH +: 16])
   );
 
   // RESET LENGTH

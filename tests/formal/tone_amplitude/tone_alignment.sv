@@ -14,7 +14,6 @@ module tone_alignment
   input  logic signed [7:0]            launch_y_im,
   input  logic                         launch_word_valid,
   input  logic [15:0]                  launch_phase,
-  input  logic [15:0]                  aligned_step,
   input  logic [15:0]                  cfg_tone_step,
   input  logic [3:0]                   cfg_avg_shift,
   input  logic [3:0]                   cfg_loop_avg_shift,
@@ -53,7 +52,7 @@ module tone_alignment
   assign scan_en = SCAN_FROM != 0 && cycle >= 6'(SCAN_FROM);
 
   logic signed [COEF_WIDTH-1:0] unused_bundle [9];
-  logic [15:0]                  unused_word [3];
+  logic [15:0]                  unused_word [2];
   logic [10:0]                  unused_offset;
   logic [4:0]                   unused_flag;
 
@@ -70,7 +69,6 @@ module tone_alignment
     .launch_y_im        (launch_y_im),
     .launch_word_valid  (launch_word_valid),
     .launch_phase       (launch_phase),
-    .aligned_step       (aligned_step),
     .cfg_tone_step      (cfg_tone_step),
     .cfg_avg_shift      (cfg_avg_shift),
     .cfg_loop_avg_shift (cfg_loop_avg_shift),
@@ -96,9 +94,8 @@ module tone_alignment
     .bundle_c22_im      (unused_bundle[7]),
     .bundle_tone_re     (unused_bundle[8]),
     .bundle_tone_im     (bundle_tone_im),
-    .bundle_step        (unused_word[0]),
-    .status_psi         (unused_word[1]),
-    .status_residual    (unused_word[2])
+    .status_psi         (unused_word[0]),
+    .status_residual    (unused_word[1])
   );
 
   // The design is reset before use. Any later reset, of any length, is allowed, but for the bad

@@ -13,7 +13,6 @@ module tone_amplitude_core
 
   logic signed [COEF_WIDTH-1:0] unused [9];
   logic                         unused_load;
-  logic        [15:0]           unused_step;
 
   pdm_cordic u_cordic (
     .clk       (clk),
@@ -43,7 +42,6 @@ module tone_amplitude_core
     .inv_a_im       ('0),
     .inv_b_re       ('0),
     .inv_b_im       ('0),
-    .tone_step      ('0),
     .bundle_load    (unused_load),
     .bundle_c11_re  (unused[0]),
     .bundle_c11_im  (unused[1]),
@@ -54,8 +52,7 @@ module tone_amplitude_core
     .bundle_c22_re  (unused[6]),
     .bundle_c22_im  (unused[7]),
     .bundle_tone_re (unused[8]),
-    .bundle_tone_im (tone_im),
-    .bundle_step    (unused_step)
+    .bundle_tone_im (tone_im)
   );
 
 endmodule
