@@ -486,6 +486,26 @@ check-gds-dates-bad-input:
 		|| { cat $(CHECKS_BUILD)/gds_dates_bad_input.log; echo "the check failed for another reason"; exit 1; }
 	@echo "refused as expected"
 
+# LEAST FEED
+# Sign-off's drop check on the final top with the least feed that the specification allows (Power grid),
+# against the same 2% as with every group. The run has a folder of its own, since every run empties it.
+LEAST_FEED_OUT := build/signoff/pdm_top_sparse_feed
+
+.PHONY: drop-least-feed drop-least-feed-bad-input
+drop-least-feed: $(CHECKED_TOP_DEF)
+	signoff run signoff/pdm_top_sparse_feed.toml --only ir -j 4 --out $(LEAST_FEED_OUT)
+
+# With every fourth group of each row the drop must exceed 2%, and the run must fail on the drop.
+drop-least-feed-bad-input: $(CHECKED_TOP_DEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON) scripts/thin_feed.py signoff/pdm_top_sparse_feed.toml > $(CHECKS_BUILD)/thin_feed.toml
+	@if signoff run $(CHECKS_BUILD)/thin_feed.toml --only ir -j 4 --out $(CHECKS_BUILD)/thin_feed \
+		> $(CHECKS_BUILD)/thin_feed.log 2>&1; then \
+		tail -5 $(CHECKS_BUILD)/thin_feed.log; echo "the drop check passed every fourth group"; exit 1; fi
+	@grep -E '^FAIL +ir ' $(CHECKS_BUILD)/thin_feed.log \
+		|| { tail -5 $(CHECKS_BUILD)/thin_feed.log; echo "the run failed for another reason"; exit 1; }
+	@echo "refused as expected"
+
 # PIN TABLES
 # The final top's signal and supply pins as the integration notes publish them.
 PIN_CHECK := $(PYTHON) scripts/check_pin_tables.py --notes doc/integration.rst

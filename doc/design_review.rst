@@ -114,8 +114,9 @@ review, S1 to S4 from the second, S5 to S7 from the third, T1 to T5 from the rev
      - With ``W11`` held real and positive, a polarization passing through a full swap traps
        the tracker at ``W11 = 0`` with 70% of the tone left in Y.
      - high
-     - ``W11`` is complex. Each LMS step is a small SU(2) rotation from ``vx * conj(vy)``
-       followed by a Newton normalization, with no sign or phase constraint.
+     - ``W11`` is complex. Each LMS step is an SU(2) rotation from ``vx * conj(vy)``
+       followed by a Newton normalization, with no sign or phase constraint. The rotation is
+       small for ``MU_SHIFT`` 15 and above, the supported range.
      - Bench run ``workload``, whose rotation passes a full swap and whose tracker must then
        still follow the channel
    * - S3
@@ -141,11 +142,12 @@ review, S1 to S4 from the second, S5 to S7 from the third, T1 to T5 from the rev
        eighth.
      - medium
      - The model is now groups of feed points of the chip's grid on the M9 straps. The
-       specification and the integration notes require a feed of each rail in both rows, a
-       group at least every 86.4 um along x in each row, on straps of that rail. On the final
-       layout sign-off reads 1.69% and 1.75% with that feed.
-     - Sign-off's drop check of ``make signoff``, and its drop check with the sparser feed of
-       ``signoff/pdm_top_sparse_feed.toml`` (run 012)
+       specification and the integration notes require at least the least feed, every second
+       group of each row at fixed positions, in both rows. More feed points can only lower the
+       drop.
+     - Sign-off's drop check with every group in ``make signoff``, and the ``least-feed`` step
+       of ``make signoff``, which runs sign-off's drop check with the least feed
+       (``signoff/pdm_top_sparse_feed.toml``) and fails over 2%
    * - S6
      - The top's floorplan check bounded only the blended utilization, where a point is
        535 um2. The top's own cells could grow by a tenth, filling the centre past 78%, and the

@@ -366,11 +366,18 @@ rail     south row, y = 17.2 to 31.2  north row, y = 65.5 to 79.5
 ``VSS``  x = 26.95 + 43.2n            x = 5.35 + 43.2n
 =======  ===========================  ===========================
 
-Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid must feed each
-rail in both rows, with a group at least every 86.4 um along x in each row, on straps of that
-rail (``VDD`` straps centred at x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each
-2 um wide), which fixes the macro's x position against the chip's grid modulo 7.2 um. On the
-final layout of release 2.1 sign-off reads (run 027):
+Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid must feed at
+least the least feed, every second group of each row with the westmost included, in both rows:
+
+=======  ===========================  ===========================
+rail     south row, y = 17.2 to 31.2  north row, y = 65.5 to 79.5
+=======  ===========================  ===========================
+``VDD``  x = 8.55 + 86.4n             x = 30.15 + 86.4n
+``VSS``  x = 26.95 + 86.4n            x = 5.35 + 86.4n
+=======  ===========================  ===========================
+
+with n = 0 to 6. These positions fix the macro's place against the chip's bumps. Further feed
+points can only lower the drop. On the final layout of release 2.1 sign-off reads (run 027):
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``

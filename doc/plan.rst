@@ -746,11 +746,21 @@ is three points 7 um apart along one strap, over y = 17.2 to 31.2 um in the sout
 y = 65.5 to 79.5 um in the north row. Along x the groups of each rail stand 21.6 um apart and
 alternate between the rows, the ``VDD`` groups at x = 8.55 + 21.6k um and the ``VSS`` groups at
 x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. Sign-off and the integration
-notes use the same points. The chip's grid must feed each rail in both rows, with a group at
-least every 86.4 um along x in each row, on straps of that rail (``VDD`` straps are centred at
-x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). On the final layout of
-run 015 sign-off reads 1.69% on ``VDD`` and 1.75% on ``VSS`` with that sparser feed
-(``signoff/pdm_top_sparse_feed.toml``), against 1.05% and 1.16% with every group.
+notes use the same points. The least feed that the macro supports keeps every second group of
+each row, the westmost included, in both rows:
+
+=======  ========================  ========================
+rail     south row                 north row
+=======  ========================  ========================
+``VDD``  x = 8.55 + 86.4n um       x = 30.15 + 86.4n um
+``VSS``  x = 26.95 + 86.4n um      x = 5.35 + 86.4n um
+=======  ========================  ========================
+
+with n = 0 to 6, so each rail has seven groups in each row. The chip's grid must feed at least
+these groups. A further feed point can only lower the static drop, because in a resistive grid
+with fixed sink currents the drop falls everywhere when one more node is held at the supply.
+``make signoff`` runs sign-off's drop check with this feed (``signoff/pdm_top_sparse_feed.toml``)
+and fails over the top's 2%.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
 is as follows.

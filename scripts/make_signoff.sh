@@ -78,10 +78,13 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
     step top-scan-shift scan-shift-top make "${make_args[@]}" scan-shift-top
     step four-state four-state-final make "${make_args[@]}" four-state-final
     wait $top_job
+    step least-feed least-feed make "${make_args[@]}" drop-least-feed &
+    feed_job=$!
     step top-clock clock-top make "${make_args[@]}" clock-report-top
     step flat-timing flat-timing make "${make_args[@]}" flat-timing
     step views - make "${make_args[@]}" views vt-report
     step check-views views make "${make_args[@]}" check-views
+    wait $feed_job
   fi
 fi
 wait $proof_job

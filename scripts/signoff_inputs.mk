@@ -10,4 +10,4 @@ $(SRAM_POWER_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/sram_
 	$(PYTHON) scripts/sram_power_lib.py $< $@
 
 # Timing runs of the top load the typical corner, and with it this copy.
-signoff-top ci-top-early: $(SRAM_POWER_LIB)
+signoff-top ci-top-early drop-least-feed drop-least-feed-bad-input: $(SRAM_POWER_LIB)
