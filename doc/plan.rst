@@ -26,7 +26,8 @@ All values are two's-complement integers. We write
 * ``conj(z)`` for the complex conjugate, and products of complex values in full.
 
 Every product and every sum below is exact. Widths are chosen so that no intermediate result
-can overflow. Only the steps that say ``asr``, ``rne`` or ``sat`` lose information.
+can overflow, except ``vx`` with ``(a, b)`` outside SU(2) (Jones tracker and carrier unit). Only
+the steps that say ``asr``, ``rne`` or ``sat`` lose information.
 
 Samples are 8-bit I and Q. The coefficient width ``COEF_WIDTH`` (written ``CW``) is a
 parameter of the package ``pdm_pkg``. It may be 8 to 11. Coefficients carry ``CF = CW - 2``
@@ -130,12 +131,20 @@ Launch and broadcast
 
 The launch register holds the aligned word, its valid flag, and the coefficient bundle of the
 carrier unit: four complex coefficients ``C11``, ``C12``, ``C21``, ``C22``, the complex tone
-amplitude ``T``, the tone phase, the tone step and a load strobe. The bundle is loaded every
-fourth cycle, with the strobe high in the cycle that follows. Its tone phase and its step are
-those of the word launched at the same edge. The launched valid flag is the aligned word's flag
-while the compute domain is configured and not acquiring, both as they stand before the launch
-edge. The compute reset clears the bundle, so the coefficients and ``T`` read as 0 until the
-first update reaches the launch register.
+amplitude ``T``, the tone phase, the tone step and a load strobe. The coefficients and ``T``
+are loaded every fourth cycle, with an update's result. The tone phase and step are loaded with
+them, and also at every edge that launches a word whose phase is not the phase of the word
+before it plus ``16 * S``, or whose step is not ``S``, where ``S`` is the step that the register
+holds. That happens after every change of ``D``, at the end of every acquisition and after a
+change of ``TONE_STEP``. The phase and step loaded are those of the word launched at the same
+edge, and the strobe is high in the cycle after each load. The compute reset clears the bundle
+and holds the strobe high, so the tiles take the cleared bundle, and the coefficients and ``T``
+read as 0 until the first update reaches the launch register.
+
+The launched valid flag is the aligned word's flag while the compute domain was configured and
+not acquiring, both as they stood before the read edge of the word's ``cur``, the edge whose
+``D`` the word took. A word read with the offset of an acquisition therefore never leaves
+valid.
 
 Lanes 0 to 7 go west and lanes 8 to 15 east. Each side is a 256-bit bus in which the lanes of
 the innermost tile are the low 64 bits. Every tile takes its own 64 bits and drives the rest
@@ -155,7 +164,9 @@ The tile keeps a 16-bit phase ``p0`` for its lane ``2k`` and a step ``f``, with
 ``k = tile_index``. At an edge with ``coef_load``, ``f`` takes ``coef_step`` and ``p0`` takes
 ``coef_phase + 2k * coef_step``. At other edges ``p0`` advances by ``16 * f``. The phase of
 lane ``2k + 1`` is ``p0 + f``. Both are taken modulo ``2**16`` and belong to the word that the
-input register holds after the same edge.
+input register holds after the same edge. Since the launch register reloads the phase wherever
+the count breaks, every lane of every word gets ``F * n`` of its own sample ``n``, with ``F`` as
+it stood at the word's read.
 
 For each of its two samples ``(x, y)`` the tile computes
 
@@ -180,9 +191,9 @@ from the lane's samples ``x`` and ``y``
 18-bit complex values registered at edge ``W + 1`` with the word's valid flag. At edge
 ``W + 2`` a valid product updates the averages
 
-``Ax = Ax + asr(16 * px - Ax, K)`` and ``Ay = Ay + asr(16 * py - Ay, K)``
+``Ax = Ax + asr(2**12 * px - Ax, K)`` and ``Ay = Ay + asr(2**12 * py - Ay, K)``
 
-separately for real and imaginary parts, with 24-bit registers and ``K = AVG_SHIFT`` as it
+separately for real and imaginary parts, with 32-bit registers and ``K = AVG_SHIFT`` as it
 stands before edge ``W + 2``. An invalid word leaves them as they are. The compute reset clears
 them. Word 0 takes its phase with ``F`` from the last cycle of the reset.
 
@@ -197,7 +208,7 @@ constrained.
 
 The update computes, from the averages and ``(a, b)`` as they stand before edge ``u``,
 
-* ``cx = sat(asr(Ax, 4), 16)`` and ``cy = sat(asr(Ay, 4), 16)``, for each part;
+* ``cx = sat(asr(Ax, 12), 16)`` and ``cy = sat(asr(Ay, 12), 16)``, for each part;
 * ``vx = asr(a * cx + b * cy, 14)`` and ``vy = asr(conj(a) * cy - conj(b) * cx, 14)``,
   19-bit complex values;
 * the carrier phase ``psi``, the angle of ``vx`` by CORDIC vectoring, as below;
@@ -206,6 +217,11 @@ The update computes, from the averages and ``(a, b)`` as they stand before edge 
   ``C11 = e * a``, ``C12 = e * b``, ``C21 = -e * conj(b)`` and ``C22 = e * conj(a)``, each
   part ``sat(rne(., 23 - CF), CW)``;
 * the tone amplitude ``T``, each part ``sat(rne(e * vx, 22 - CF), CW)``.
+
+While ``(a, b)`` stays in SU(2), ``|vx|`` and ``|vy|`` are at most ``2**16`` and fit their 19
+bits. Outside it their parts approach ``2**18``. Only ``Im(vx)`` can reach ``2**18``, when every
+part of ``a``, ``b``, ``cx`` and ``cy`` is ``-2**15``, and its 19 bits then wrap it to
+``-2**18``, which turns ``psi`` by half a turn.
 
 The bundle enters the launch register at edge ``u + 11`` and the tile coefficient registers at
 edge ``u + 12``.
@@ -241,9 +257,19 @@ tone leaves nothing in Y. With ``vx`` and ``vy`` of the update and ``M = MU_SHIF
 edge ``u + 5``. A ``RESTART`` applied at edges ``u + 2`` to ``u + 5`` drops the result, so a
 restart is never overwritten by a step computed from the old inverse.
 
-The step is a small rotation in SU(2) followed by one Newton step of normalization, so the
-inverse stays unitary however far the polarization turns. No update is lost, because the
-next one reads ``(a, b)`` after edge ``u + 5``.
+The step is a rotation by ``beta * 2**-14``, which multiplies ``|a|**2 + |b|**2`` by
+``1 + |beta * 2**-14|**2``, followed by one Newton step of normalization, which scales ``(a, b)``
+by about ``(3 - n) / 2``. While the rotation is small, that is while
+``|vx| * |vy| * 2**-(M + 14)`` is well below 1, the inverse stays in SU(2) however far the
+polarization turns. In SU(2) ``|vx| * |vy|`` is at most half of ``|cx|**2 + |cy|**2``, which a
+pilot of 32 LSBs, the top of the tone's range, makes about ``2**28``, so the rotation can reach
+``2**(13 - M)``. For a pilot within that range ``MU_SHIFT`` 15 and above are supported. Smaller
+values are not. Behind a polarization rotation a pilot of 32 LSBs made a step move
+``|a|**2 + |b|**2`` by up to 0.02 at 14 and 0.66 at 13, and below that a step can take it so far
+from 1 that the Newton step no longer brings it back, which drives ``(a, b)`` out of SU(2) for
+good, until a ``RESTART``.
+
+No update is lost, because the next one reads ``(a, b)`` after edge ``u + 5``.
 
 Shared products
 ~~~~~~~~~~~~~~~
@@ -382,32 +408,46 @@ Delay loop
 ----------
 
 The delay loop finds the offset at which the coefficients meet the samples they were
-measured on. It runs only during acquisition, while ``out_valid`` stays low, and then holds
-the offset. The FEC decoder therefore never sees a slip of the stream.
+measured on. It runs only during acquisition, whose words leave invalid, and then holds the
+offset. The FEC decoder therefore never sees a slip of the stream.
+
+The tone averages make the estimate lag the samples by about ``2**K`` words, their group delay
+of ``2**K - 1`` with ``K = AVG_SHIFT``, which together with the lag of the carrier path must stay
+within the 2,000 samples of ``D`` for the loop to align. A coefficient set reaches the tiles 15 to
+18 edges, 16.5 on average, after the capture of the newest word in its averages (Carrier
+latency), and a word reaches the tile input register ``7 + q`` edges after its capture (Offset
+and lanes), so the carrier path lags by 9.5 words and the loop aligns near
+``D = 16 * (2**K + 8.5)`` samples: 1,160 at ``K = 6`` and 2,184 at ``K = 7``. ``AVG_SHIFT`` 7
+and above therefore suit the override only.
 
 Residual
 ~~~~~~~~
 
 A second correlator takes lane 0 of every launched word, with the phase ``R`` that tile 0
-will give it. ``R`` is a copy of the tile phase: at an edge that loads the launch bundle it
-takes the bundle's tone phase and ``S`` takes ``F``, and at other edges ``R`` advances by
-``16 * S``. With ``C11`` and ``C12`` of the launch register,
+gives it, which is the word's own phase (Launch and broadcast). With ``C11`` and ``C12`` of
+the launch register,
 
 ``m = (C11 * x + C12 * y) * (c - j s)`` with ``(c, s) = trig(R)``,
 
-which carries ``CF + 9`` fraction bits. Three edges after the launch, a valid word updates
+which carries ``CF + 9`` fraction bits. Three edges after the launch, a word whose aligned flag
+is set, during acquisition too, updates
 
-``Mr = Mr + asr(asr(m, CF + 5) - Mr, KL)``
+``Mr = Mr + asr(asr(m, CF - 7) - Mr, KL)``
 
-per part, with 20-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual. The
-carrier phase register ``psi`` takes the CORDIC result at edge ``u + 7``. At edge ``u + 8`` the
-rate average takes its change,
+per part, with 32-bit registers and ``KL = LOOP_AVG_SHIFT``. ``Im(Mr)`` is the residual, with
+16 fraction bits. The carrier phase register ``psi`` takes the CORDIC result at edge ``u + 7``.
+At edge ``u + 8`` the rate average takes its change,
 
 ``dpsi`` = ``psi - psi_previous`` as a 16-bit signed value, and
-``Rt = Rt + asr(64 * dpsi - Rt, KL)`` in 24 bits,
+``Rt = Rt + asr(2**12 * dpsi - Rt, KL)`` in 28 bits,
 
 and ``psi_previous`` takes ``psi``. Both averages run at all times, and the compute reset clears
 them with ``psi`` and ``psi_previous``. ``KL`` is taken as it stands before each update edge.
+
+Every average of the loop and of the tone estimator keeps at least 12 fraction bits below the
+unit of what it averages (the sample for ``Mr``, the product for ``Ax`` and ``Ay``, the change
+of ``psi`` for ``Rt``). The floor of ``asr`` then leaves it less than one unit below its input
+at any shift up to 12, so it settles within one unit of the mean of its input.
 
 Steps and lock
 ~~~~~~~~~~~~~~
@@ -417,8 +457,9 @@ at each edge during acquisition at which the low ``LOOP_INTERVAL + 4`` bits of t
 ones, so the first comes ``2**(LOOP_INTERVAL + 4)`` edges after the start. At a decision, the
 direction is
 ``sign(Im(Mr)) * sign(Rt)``, with ``sign(0) = 0``. A direction of +1 raises ``D`` by 2, and
--1 lowers it by 2, within 0 to 2,000. Data that leaves ahead of its estimate shows a residual
-with the sign of the phase rate, so the offset grows.
+-1 lowers it by 2, within 0 to 2,000; a step past a bound stops at it (1,999 + 2 gives 2,000,
+and 1 - 2 gives 0). Data that leaves ahead of its estimate shows a residual with the sign of
+the phase rate, so the offset grows.
 
 A decision whose direction is the opposite of the last nonzero one is a reversal. At the
 fourth reversal, or at the 256th decision, acquisition ends and ``D`` holds after the step of
@@ -431,18 +472,19 @@ that carries the ``ACQUIRE`` command, and when it applies the first transfer aft
 reset. With ``LOOP_EN`` clear there is no acquisition, and ``D`` follows ``OFFSET`` at every
 applied transfer, as an override, which also clears ``LOCKED`` and ``TIMEOUT``. A transfer with
 ``LOOP_EN`` set that is neither an ``ACQUIRE`` nor the first after a reset leaves the loop as it
-is. An applied transfer takes precedence over a decision at the same edge. ``OFFSET`` values
-above 2,000 apply as 2,000.
+is. A transfer that starts acquisition or clears ``LOOP_EN`` takes precedence over a decision
+at the same edge, and any other transfer leaves the decision to act. ``OFFSET`` values above
+2,000 apply as 2,000.
 
-``out_valid`` is the valid flag of the word, low during acquisition and from the compute reset
-until the first transfer is applied.
+``out_valid`` is the valid flag of the word, low for words read during acquisition and for words
+read from the compute reset until the first transfer is applied.
 
 Drift alarm
 ~~~~~~~~~~~
 
 Once acquisition ends the loop holds ``D``, so a later loss of alignment shows only in the
 residual. The drift alarm reports it to the firmware as ``STATUS[20]`` (``DRIFT``). We compare
-the magnitude of ``Im(Mr)[19:4]``, the residual that ``PHASE`` shows, with ``DRIFT_LIMIT``, the
+the magnitude of ``Im(Mr)[31:16]``, the residual that ``PHASE`` shows, with ``DRIFT_LIMIT``, the
 16-bit limit that the register transfer applies together with the other settings. ``DRIFT``
 sets at an edge at which, as they stand before that edge,
 
@@ -464,7 +506,7 @@ The edge cases are these:
   the new limit and falls back by that edge leaves ``DRIFT`` clear.
 * The magnitude is taken in 17 bits, so the most negative residual, -32768, reads 32768. It
   exceeds every limit up to 32767, and a limit of 32768 or more never sets the alarm. ``Mr``
-  moves towards values within plus or minus ``2**15``, so ``Im(Mr)[19:4]`` stays within
+  moves towards values within plus or minus ``2**27``, so ``Im(Mr)[31:16]`` stays within
   plus or minus 2,048 in operation and this case is never reached from the ports.
 
 Control
@@ -502,9 +544,13 @@ never resets a domain. Only control state is reset, not data registers.
 reset        minimum length                            what it clears
 ===========  ========================================  =======================================
 ``rst_n``    24 cycles of ``clk`` and 8 of ``hclk``    compute control, flags, loops, ``ack``,
-                                                       ``sreq``, tiles' valid pipeline
-``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    shadows to their reset values, ``req``,
-                                                       ``sack``, status copy
+                                                       ``sreq``, tiles' valid pipeline, and
+                                                       the synchronizers of ``req`` and
+                                                       ``sack``
+``hresetn``  8 cycles of ``hclk`` and 24 of ``clk``    shadows to their reset values, pending
+                                                       commands, ``req``, ``sack``, status
+                                                       copy, and the synchronizers of ``ack``
+                                                       and ``sreq``
 ===========  ========================================  =======================================
 
 The lengths let each side see the other's reset through its synchronizer and clear its
@@ -700,11 +746,21 @@ is three points 7 um apart along one strap, over y = 17.2 to 31.2 um in the sout
 y = 65.5 to 79.5 um in the north row. Along x the groups of each rail stand 21.6 um apart and
 alternate between the rows, the ``VDD`` groups at x = 8.55 + 21.6k um and the ``VSS`` groups at
 x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. Sign-off and the integration
-notes use the same points. The chip's grid must feed each rail in both rows, with a group at
-least every 86.4 um along x in each row, on straps of that rail (``VDD`` straps are centred at
-x = 8.35 + 7.2n um and ``VSS`` straps at 5.35 + 7.2n um, each 2 um wide). On the final layout of
-run 015 sign-off reads 1.69% on ``VDD`` and 1.75% on ``VSS`` with that sparser feed
-(``signoff/pdm_top_sparse_feed.toml``), against 1.05% and 1.16% with every group.
+notes use the same points. The least feed that the macro supports keeps every second group of
+each row, the westmost included, in both rows:
+
+=======  ========================  ========================
+rail     south row                 north row
+=======  ========================  ========================
+``VDD``  x = 8.55 + 86.4n um       x = 30.15 + 86.4n um
+``VSS``  x = 26.95 + 86.4n um      x = 5.35 + 86.4n um
+=======  ========================  ========================
+
+with n = 0 to 6, so each rail has seven groups in each row. The chip's grid must feed at least
+these groups. A further feed point can only lower the static drop, because in a resistive grid
+with fixed sink currents the drop falls everywhere when one more node is held at the supply.
+``make signoff`` runs sign-off's drop check with this feed (``signoff/pdm_top_sparse_feed.toml``)
+and fails over the top's 2%.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
 is as follows.
