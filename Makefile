@@ -642,7 +642,7 @@ CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) 
 
 # The function checks take longest, so the tile's and the top's run in lanes of their own beside the flow,
 # each lane on at most four threads.
-CI_FUNCTION_STEPS := tile-function top-function
+CI_FUNCTION_STEPS := tile-function top-function residual-sweep
 CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
 	spares-bad-input equiv-place-tile tile-early tile-views top-synth top-early
 
@@ -667,6 +667,8 @@ ci-tile-function:
 
 ci-top-function:
 	$(call ci_signoff,signoff/$(TOP).toml,$(CI_FUNCTION),top-function)
+
+ci-residual-sweep: residual-sweep residual-sweep-bad-input
 
 ci-tile-early: $(TILE_PLACED)
 	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_PLACED_DEF),tile-early)

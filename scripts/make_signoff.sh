@@ -89,6 +89,7 @@ if step tile-gds - make "${make_args[@]}" final-tile && step tile-views - make "
 fi
 wait $proof_job
 step mutant-sweep mutant-sweep make "${make_args[@]}" mutant-sweep
+step residual-sweep residual-sweep make "${make_args[@]}" residual-sweep
 step mutant-tone-proof mutant-tone-proof make "${make_args[@]}" mutant-tone-proof
 
 minutes=$(( ($(date +%s) - start + 59) / 60 ))
