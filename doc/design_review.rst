@@ -107,9 +107,13 @@ review, S1 to S4 from the second, S5 to S7 from the third, T1 to T5 from the rev
      - A loop step with ``out_valid`` high drops or repeats two samples, and the FEC decoder
        loses its codeword boundary. A sign-driven loop keeps stepping around its optimum.
      - high
-     - The loop steps only during acquisition, with ``out_valid`` low, and then holds the
-       offset until an ``ACQUIRE`` command or a reset.
-     - Bench runs ``loop`` and ``workload``, ``out_valid`` against the model in every cycle
+     - The loop steps only during acquisition and then holds the offset until an ``ACQUIRE``
+       command or a reset. A word leaves valid only if it was read while the domain was not
+       acquiring, so no word read with an offset of the acquisition, the last step's
+       included, leaves valid.
+     - Bench runs ``loop`` and ``workload``, ``out_valid`` against the model in every cycle,
+       and the end of ``loop``, in which every valid word after an acquisition must come from
+       the held ``D``
    * - S2
      - With ``W11`` held real and positive, a polarization passing through a full swap traps
        the tracker at ``W11 = 0`` with 70% of the tone left in Y.

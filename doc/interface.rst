@@ -58,9 +58,9 @@ port                   width     dir  function
 ``in_valid``           1         in   valid flag of the word
 ``coef_matrix``        8 * CW    in   ``C11``, ``C12``, ``C21``, ``C22``, real part first, from bit 0
 ``coef_tone``          2 * CW    in   ``T``, real part in the low ``CW`` bits
-``coef_phase``         16        in   lane-0 tone phase of the word launched with the bundle
-``coef_step``          16        in   tone step ``F``
-``coef_load``          1         in   load strobe, high once every fourth cycle
+``coef_phase``         16        in   lane-0 tone phase of the word launched with the load
+``coef_step``          16        in   tone step ``F`` of that word
+``coef_load``          1         in   load strobe, high after each bundle and phase load, and in reset
 ``pass_data``          192       out  ``in_data[255:64]``, to the next tile outward
 ``pass_valid``         1         out  ``in_valid``
 ``pass_coef_matrix``   8 * CW    out  ``coef_matrix``
