@@ -482,7 +482,7 @@ Open
   the aligner's products among others, resting on 20,000 random cycles (run 027). The project's
   own two proofs, through the top's synthesized netlist, prove the final netlist equal to the RTL
   in full (run 027).
-* Of the top's mutants that the bench leaves, mutant 11 is proved unable to act in operation and
+* Of the top's mutants that the bench leaves, mutant 10 is proved unable to act in operation and
   mutant 96, the reset of the update pipeline stuck at 0, is proved unable to act after any reset
   of the specified length (run 027). The bench catches mutant 29 in the shared array's merge
   since release 2.1. The tile's three, which drop the tile's mask of its registered reset by
