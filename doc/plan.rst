@@ -1084,10 +1084,10 @@ pins, pin order and outline are those of 2.0, so 2.1 drops in for it, and ``ID``
 Besides the spares, four things change in the flow:
 
 * The top is synthesized against the slow view of the tile without spares, which is release 2.0's
-  tile, so the top's logic is 2.0's cell for cell. Against the views of the tile with its spares,
-  whose port arcs moved by a few ps, synthesis had built 588 cells more, and the top then drew
-  0.75 mW more than in 2.0, over the power goal (run 025). Layout and sign-off time the top
-  against the views of the 2.1 tile.
+  tile, so that the tile's spares do not move the top's logic. Against the views of the tile with
+  its spares, whose port arcs moved by a few ps, synthesis had built 588 cells more, and the top
+  then drew 0.75 mW more than in 2.0, over the power goal (run 025). Layout and sign-off time the
+  top against the views of the 2.1 tile.
 * The routed top of the first trial read -8.9 ps at SS, its 200 worst endpoints about 35 ps below
   2.0's, so the top's ECO repairs setup to a margin of 40 ps instead of 5 ps (run 025). It also
   buffers every input that drives anything but buffers, where 2.0's rule left inputs that drove a
