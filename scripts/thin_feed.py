@@ -19,7 +19,7 @@ def thin(line_block):
 
 def main():
     text = open(sys.argv[1]).read()
-    text = re.sub(r'^name = .*$', 'name = "pdm_top-thin-feed"', text, flags=re.M)
+    text = re.sub(r'^name = .*$', 'name = "pdm_top-thin-feed"', text, count=1, flags=re.M)
     for rail in ("VDD", "VSS"):
         match = re.search(r'^sources\.%s = \[\n(.*?)^\]' % rail, text, flags=re.M | re.S)
         if not match:
