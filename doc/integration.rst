@@ -46,10 +46,11 @@ level      clusters  where
 tile       8         two on each lane's rotator, one on each lane's tone subtraction and
                      one on each lane's output rounding
 top, west  3         AHB-Lite slave, reset synchronizers, register and status transfer
-top, south 6         register and status transfer, delay loop, feeder
+top, south 7         register and status transfer, delay loop, feeder, one at x = 173 um
 top,       13        Jones tracker, carrier, CORDIC, tone estimator, loop control,
 centre               launch, delay buffer, one at the block's west side
-top, north 3         along the output ports, one over each third of them
+top, north 3         over T2's output ports, near the status snapshot's flops there, and
+                     along the middle and east thirds of the output ports
 =========  ========  ===============================================================
 
 .. image:: images/pdm_top_spares.png

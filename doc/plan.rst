@@ -926,31 +926,36 @@ west       3         AHB-Lite slave, reset synchronizers, register and status tr
 south      6         register and status transfer (2), delay loop (2), feeder (2)
 centre     12        Jones tracker (3), carrier (2), CORDIC, tone estimator, loop control,
                      launch (2), delay buffer (2)
-north      3         along the output ports, one over each third of them
+north      3         over T2's output ports, and over the middle and east thirds of the
+                     output ports
 =========  ========  =====================================================================
 
 The regions are those of the floorplan (Sizes and floorplan), taken from the placed tiles. A
-cluster over the output ports of each tile crowded the port buffers in the 2.2 um strip, and the
-placed top of that trial needed more SLVT than the cap of 23% at placement (run 025), so the strip
-keeps three. On the final layout of run 027 the reach adds one cluster, at the west side of the
-centre block, which makes 25 at the top. The flow measures the reach at global placement, and
-legalization and repair move flops by up to 1 um after it, so the final layout is held to 41 um
-at the top.
+flop that global placement leaves over a tile or an SRAM counts at the nearest point of a region,
+where legalization puts it. A cluster over the output ports of each tile crowded the port buffers
+in the 2.2 um strip, and the placed top of that trial needed more SLVT than the cap of 23% at
+placement (run 025), so the strip keeps three. Placement leaves a few flops of the status
+snapshot in the strip over T2, so the strip's west cluster sits over T2's output ports, and a
+fourth cluster there to reach them took SLVT to 23.7% at placement (run 029). On the final layout
+of run 030 the reach adds two clusters, one at the west side of the centre block and one in the
+south margin at x = 173 um, which makes 26 at the top. The flow measures the reach at global
+placement, and legalization and repair move flops by up to 1 um after it, so the final layout is
+held to 41 um at the top.
 
 =========  ========  =====  ==========================================================
 level      clusters  cells  change covered
 =========  ========  =====  ==========================================================
 tile       8         152    eight two-bit registers with a decode term each, in every
                             tile
-top        25        475    25 two-bit registers with a decode term each
+top        26        494    26 two-bit registers with a decode term each
 =========  ========  =====  ==========================================================
 
 Cost
 ~~~~
 
 A tile's clusters take 18.2 um2, 0.53 points of its core of 3,413 um2, and the tile keeps its
-outline and pins. The whole macro holds 89 clusters, 202 um2, which adds 0.38 points to the top's
-blended utilization and 0.28 points (56.9 um2) to its own cells over the area that the tiles and
+outline and pins. The whole macro holds 90 clusters, 204 um2, which adds 0.38 points to the top's
+blended utilization and 0.29 points (59.2 um2) to its own cells over the area that the tiles and
 SRAMs leave, 20,593 um2. The floorplan checks keep their bars of 3 points. The tile's reference
 counts its synthesized cells and stays at 58%, since no spare is synthesized. The top's figures are
 taken at the floorplan, before its own spares exist, so only the tiles' spares enter them, and only
@@ -961,11 +966,11 @@ clusters and by what the tree and repair do after it. We judge it at placement, 
 figures are in the README.
 
 With every input constant and the flops unclocked, the spares only leak. With their inputs low a
-cluster leaks 17.1 nW at TT (2.4 nW if it were all RVT), so the 89 clusters add 1.5 uW to the
+cluster leaks 17.1 nW at TT (2.4 nW if it were all RVT), so the 90 clusters add 1.5 uW to the
 power and nothing measurable to the static drop.
 
 A cluster adds 3 RVT and 16 LVT cells. In the tile that moves RVT from 61.3% to about 60.8% of
-its cells, and at the top the 25 clusters move RVT from 44.2% by about 0.2 points and SLVT by
+its cells, and at the top the 26 clusters move RVT from 44.2% by about 0.2 points and SLVT by
 about 0.1, far inside the bars of 35% and 25%.
 
 Modes and test

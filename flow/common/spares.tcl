@@ -137,6 +137,19 @@ proc spare_region_of {regions x y} {
   return ""
 }
 
+# The point of any region nearest to a point
+proc spare_nearest_in_regions {regions x y} {
+  set best ""
+  dict for {name box} $regions {
+    lassign $box x_low y_low x_high y_high
+    set near_x [expr {min(max($x, $x_low), $x_high)}]
+    set near_y [expr {min(max($y, $y_low), $y_high)}]
+    set d [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $near_x $near_y] }
+  }
+  return [lrange $best 1 2]
+}
+
 # NAMED CLUSTERS
 # Each cluster sits at the middle of the flops of its anchor unit inside its region, or of the ports
 # that it names. A unit that takes several clusters is cut into equal slices along its longer side.
@@ -196,13 +209,17 @@ set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
+  # Global placement may still leave a flop over a macro, outside every region. Legalization moves
+  # it to the nearest rows, so it counts at the nearest point of a region.
+  if {[spare_region_of $spare_regions $x $y] eq ""} {
+    lassign [spare_nearest_in_regions $spare_regions $x $y] x y
+  }
   set kept 0
   foreach keepout $spare_keepouts {
     lassign $keepout kx_low ky_low kx_high ky_high
     if {$x >= $kx_low && $x <= $kx_high && $y >= $ky_low && $y <= $ky_high} { set kept 1 }
   }
-  # Global placement may still leave a flop over a macro, outside every region.
-  if {!$kept && [spare_region_of $spare_regions $x $y] ne ""} { lappend flops [list $x $y] }
+  if {!$kept} { lappend flops [list $x $y] }
 }
 set fills 0
 set unreachable 0

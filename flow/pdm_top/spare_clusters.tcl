@@ -60,7 +60,7 @@ set spare_clusters {
   {centre_launch2    {^u_launch\.}                   2 2 centre}
   {centre_buffer1    {^u_buffer\.}                   1 2 centre}
   {centre_buffer2    {^u_buffer\.}                   2 2 centre}
-  {north_west        port:out_data*                  1 3 north}
+  {north_west        port:out_data*                  3 8 north}
   {north_centre      port:out_data*                  2 3 north}
   {north_east        port:out_data*                  3 3 north}
 }

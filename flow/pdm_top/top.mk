@@ -304,7 +304,7 @@ check-vt-top-bad-input: $(CHECKED_TOP_DEF)
 # The top's clusters on its final DEF by region and cell type, against the plan. The tile's and SRAM's LEFs give
 # the regions and keep-outs. The flow places clusters for a reach of 40 um at global placement, and
 # legalization and repair move flops by up to 1 um after it, so the final DEF is held to 41 um.
-TOP_SPARE_PLAN := --clusters west=3 --clusters south=6 --clusters centre=13 --clusters north=3 --reach 41 --keepout-reach 70
+TOP_SPARE_PLAN := --clusters west=3 --clusters south=7 --clusters centre=13 --clusters north=3 --reach 41 --keepout-reach 70
 
 check-spares-top: $(CHECKED_TOP_DEF)
 	$(SPARE_CHECK) $(TOP_SPARE_PLAN) --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) --def $(CHECKED_TOP_DEF)
