@@ -495,10 +495,11 @@ LEAST_FEED_OUT := build/signoff/pdm_top_sparse_feed
 drop-least-feed: $(CHECKED_TOP_DEF)
 	signoff run signoff/pdm_top_sparse_feed.toml --only ir -j 4 --out $(LEAST_FEED_OUT)
 
-# With every fourth group of each row the drop must exceed 2%, and the run must fail on the drop.
+# With every fourth group of each row of the full feed the drop must exceed 2%, and the run must fail on the
+# drop.
 drop-least-feed-bad-input: $(CHECKED_TOP_DEF)
 	@mkdir -p $(CHECKS_BUILD)
-	@$(PYTHON) scripts/thin_feed.py signoff/pdm_top_sparse_feed.toml > $(CHECKS_BUILD)/thin_feed.toml
+	@$(PYTHON) scripts/thin_feed.py signoff/$(TOP).toml --keep 4 > $(CHECKS_BUILD)/thin_feed.toml
 	@if signoff run $(CHECKS_BUILD)/thin_feed.toml --only ir -j 4 --out $(CHECKS_BUILD)/thin_feed \
 		> $(CHECKS_BUILD)/thin_feed.log 2>&1; then \
 		tail -5 $(CHECKS_BUILD)/thin_feed.log; echo "the drop check passed every fourth group"; exit 1; fi

@@ -146,9 +146,9 @@ review, S1 to S4 from the second, S5 to S7 from the third, T1 to T5 from the rev
        eighth.
      - medium
      - The model is now groups of feed points of the chip's grid on the M9 straps. The
-       specification and the integration notes require at least the least feed, every second
-       group of each row at fixed positions, in both rows. More feed points can only lower the
-       drop.
+       specification and the integration notes require at least the least feed, every group
+       over the centre block and every second group of each row elsewhere, at fixed positions,
+       in both rows. More feed points can only lower the drop.
      - Sign-off's drop check with every group in ``make signoff``, and the ``least-feed`` step
        of ``make signoff``, which runs sign-off's drop check with the least feed
        (``signoff/pdm_top_sparse_feed.toml``) and fails over 2%

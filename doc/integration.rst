@@ -368,17 +368,20 @@ rail     south row, y = 17.2 to 31.2  north row, y = 65.5 to 79.5
 =======  ===========================  ===========================
 
 Positions are in um. Each rail has 27 groups and 81 feed points. The chip's grid must feed at
-least the least feed, every second group of each row with the westmost included, in both rows:
+least the least feed, every group from x = 178 to 376 um, over the centre block and its edges,
+and every second group of each row outside it with the westmost included, in both rows:
 
-=======  ===========================  ===========================
-rail     south row, y = 17.2 to 31.2  north row, y = 65.5 to 79.5
-=======  ===========================  ===========================
-``VDD``  x = 8.55 + 86.4n             x = 30.15 + 86.4n
-``VSS``  x = 26.95 + 86.4n            x = 5.35 + 86.4n
-=======  ===========================  ===========================
+=======  ==============================================  ==============================================
+rail     south row, y = 17.2 to 31.2                     north row, y = 65.5 to 79.5
+=======  ==============================================  ==============================================
+``VDD``  8.55, 94.95, 181.35 to 354.15 every 43.2,       30.15, 116.55, 202.95 to 375.75 every 43.2,
+         440.55, 526.95                                  462.15, 548.55
+``VSS``  26.95, 113.35, 199.75 to 372.55 every 43.2,     5.35, 91.75, 178.15 to 350.95 every 43.2,
+         458.95, 545.35                                  437.35, 523.75
+=======  ==============================================  ==============================================
 
-with n = 0 to 6. These positions fix the macro's place against the chip's bumps. Further feed
-points can only lower the drop. On the final layout of release 2.1 sign-off reads (run 027):
+These positions fix the macro's place against the chip's bumps. Further feed points can only
+lower the drop. On the final layout of release 2.1 sign-off reads (run 027):
 
 =====================================================  ========  ========
 feed                                                   ``VDD``   ``VSS``

@@ -746,21 +746,26 @@ is three points 7 um apart along one strap, over y = 17.2 to 31.2 um in the sout
 y = 65.5 to 79.5 um in the north row. Along x the groups of each rail stand 21.6 um apart and
 alternate between the rows, the ``VDD`` groups at x = 8.55 + 21.6k um and the ``VSS`` groups at
 x = 5.35 + 21.6k um, so each rail has 27 groups and 81 points. Sign-off and the integration
-notes use the same points. The least feed that the macro supports keeps every second group of
-each row, the westmost included, in both rows:
+notes use the same points. The least feed that the macro supports keeps every group over the
+centre block and its edges, from x = 178 to 376 um, and every second group of each row outside
+it, the westmost included, in both rows:
 
-=======  ========================  ========================
-rail     south row                 north row
-=======  ========================  ========================
-``VDD``  x = 8.55 + 86.4n um       x = 30.15 + 86.4n um
-``VSS``  x = 26.95 + 86.4n um      x = 5.35 + 86.4n um
-=======  ========================  ========================
+=======  ==============================================  ==============================================
+rail     south row, x in um                              north row, x in um
+=======  ==============================================  ==============================================
+``VDD``  8.55, 94.95, 181.35 to 354.15 every 43.2,       30.15, 116.55, 202.95 to 375.75 every 43.2,
+         440.55, 526.95                                  462.15, 548.55
+``VSS``  26.95, 113.35, 199.75 to 372.55 every 43.2,     5.35, 91.75, 178.15 to 350.95 every 43.2,
+         458.95, 545.35                                  437.35, 523.75
+=======  ==============================================  ==============================================
 
-with n = 0 to 6, so each rail has seven groups in each row. The chip's grid must feed at least
-these groups. A further feed point can only lower the static drop, because in a resistive grid
-with fixed sink currents the drop falls everywhere when one more node is held at the supply.
-``make signoff`` runs sign-off's drop check with this feed (``signoff/pdm_top_sparse_feed.toml``)
-and fails over the top's 2%.
+Each rail has nine groups in each row. The centre block and its SRAMs draw the most current per
+area, and with every second group there too the drop reached 2.02% on ``VSS`` (run 029) and
+1.96% with the other phase of the south row (run 030's layout), at the edge of the top's 2%. The
+chip's grid must feed at least these groups. A further feed point can only lower the static drop,
+because in a resistive grid with fixed sink currents the drop falls everywhere when one more node
+is held at the supply. ``make signoff`` runs sign-off's drop check with this feed
+(``signoff/pdm_top_sparse_feed.toml``) and fails over the top's 2%.
 
 The current that each region draws at the sign-off workload (run 009, at 128.0 mW in all)
 is as follows.

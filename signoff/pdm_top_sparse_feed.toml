@@ -96,9 +96,10 @@ names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "h
 reason = "SEQ and NONSEQ transfers are taken alike, and no register has a field above bit 15"
 
 # POWER AND DROP
-# The sparsest feed that the specification (Power grid) allows: every second group of feed points of
-# each row, both rows kept, so that groups of each rail stand 86.4 um apart in a row. Only the drop
-# is judged with this file (--only ir); every other check runs on signoff/pdm_top.toml.
+# The least feed that the specification (Power grid) allows: every group over the centre block and its
+# edges, from x = 178 to 376 um, and every second group of each row outside it, the westmost included,
+# both rows kept. Only the drop is judged with this file (--only ir); every other check runs on
+# signoff/pdm_top.toml.
 [power]
 mode = "func"
 workload = "test=workload"
@@ -109,8 +110,12 @@ sources.VDD = [
   ["M9", 116.55, 65.5], ["M9", 116.55, 72.5], ["M9", 116.55, 79.5],
   ["M9", 181.35, 17.2], ["M9", 181.35, 24.2], ["M9", 181.35, 31.2],
   ["M9", 202.95, 65.5], ["M9", 202.95, 72.5], ["M9", 202.95, 79.5],
+  ["M9", 224.55, 17.2], ["M9", 224.55, 24.2], ["M9", 224.55, 31.2],
+  ["M9", 246.15, 65.5], ["M9", 246.15, 72.5], ["M9", 246.15, 79.5],
   ["M9", 267.75, 17.2], ["M9", 267.75, 24.2], ["M9", 267.75, 31.2],
   ["M9", 289.35, 65.5], ["M9", 289.35, 72.5], ["M9", 289.35, 79.5],
+  ["M9", 310.95, 17.2], ["M9", 310.95, 24.2], ["M9", 310.95, 31.2],
+  ["M9", 332.55, 65.5], ["M9", 332.55, 72.5], ["M9", 332.55, 79.5],
   ["M9", 354.15, 17.2], ["M9", 354.15, 24.2], ["M9", 354.15, 31.2],
   ["M9", 375.75, 65.5], ["M9", 375.75, 72.5], ["M9", 375.75, 79.5],
   ["M9", 440.55, 17.2], ["M9", 440.55, 24.2], ["M9", 440.55, 31.2],
@@ -125,8 +130,12 @@ sources.VSS = [
   ["M9", 113.35, 17.2], ["M9", 113.35, 24.2], ["M9", 113.35, 31.2],
   ["M9", 178.15, 65.5], ["M9", 178.15, 72.5], ["M9", 178.15, 79.5],
   ["M9", 199.75, 17.2], ["M9", 199.75, 24.2], ["M9", 199.75, 31.2],
+  ["M9", 221.35, 65.5], ["M9", 221.35, 72.5], ["M9", 221.35, 79.5],
+  ["M9", 242.95, 17.2], ["M9", 242.95, 24.2], ["M9", 242.95, 31.2],
   ["M9", 264.55, 65.5], ["M9", 264.55, 72.5], ["M9", 264.55, 79.5],
   ["M9", 286.15, 17.2], ["M9", 286.15, 24.2], ["M9", 286.15, 31.2],
+  ["M9", 307.75, 65.5], ["M9", 307.75, 72.5], ["M9", 307.75, 79.5],
+  ["M9", 329.35, 17.2], ["M9", 329.35, 24.2], ["M9", 329.35, 31.2],
   ["M9", 350.95, 65.5], ["M9", 350.95, 72.5], ["M9", 350.95, 79.5],
   ["M9", 372.55, 17.2], ["M9", 372.55, 24.2], ["M9", 372.55, 31.2],
   ["M9", 437.35, 65.5], ["M9", 437.35, 72.5], ["M9", 437.35, 79.5],
