@@ -8,11 +8,33 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-These notes describe release 2.1, which is release 2.0 with spare cells in the base layers of
-both levels: the same pins, pin order, outline, register map and function, so 2.1 drops in for
-2.0. Both levels of 2.1 pass the sign-off command and the checks of the project's own from one
-``make signoff`` run on a clean checkout (run 027). Figures of the top name run 027 where 2.1
-changes them, and otherwise the run that measured them.
+These notes describe release 2.2, which is release 2.1 with four faults at the sample ports
+mended. Pins, pin order, outline and register map are those of 2.1, so 2.2 drops in for it, but
+the sample ports behave as the Clarence-PDM interface now states: valid words after a compute
+reset carry zeros until the first update, every valid word has the tone removed at its own phase,
+and no valid word after an acquisition comes from another offset. The least feed that the chip's
+grid must supply is narrower (Supply model). Both levels of 2.2 pass the sign-off command and the
+checks of the project's own from one ``make signoff`` run on a clean checkout (run 031). Figures of
+the top name run 031 where 2.2 changes them, and otherwise the run that measured them.
+
+Release 2.2
+-----------
+
+The pin tables below, written again from run 031's final DEFs and the tile's LEF, equal those of
+release 2.1 (``make check-pins-top`` and ``make check-pins-tile``). The tile's layout is 2.1's
+byte for byte. What differs is inside the top:
+
+===============================  ===============================  ===============================
+item                             release 2.1                      release 2.2
+===============================  ===============================  ===============================
+spare clusters                   8 in each tile, 25 in the top    8 in each tile, 26 in the top
+top's own cells, synthesized     58,751                           58,427
+top cells, final layout          75,038                           78,169
+least feed                       every second group of each row   every group over the centre
+                                                                  block, every second elsewhere
+timing models                    run 027's final layout           run 031's final layout, which
+                                                                  ``make views`` writes again
+===============================  ===============================  ===============================
 
 Release 2.1
 -----------
@@ -40,24 +62,24 @@ classes of change, the rules for joining a spare flop to a clock and a scan chai
 that a fix needs at the reach of 30 um in the tile and 40 um at the top. A fix in the tile changes
 the tile's masks once and so reaches all eight tiles.
 
-=========  ========  ===============================================================
-level      clusters  where
-=========  ========  ===============================================================
-tile       8         two on each lane's rotator, one on each lane's tone subtraction and
-                     one on each lane's output rounding
-top, west  3         AHB-Lite slave, reset synchronizers, register and status transfer
-top, south 7         register and status transfer, delay loop, feeder, one at x = 173 um
-top,       13        Jones tracker, carrier, CORDIC, tone estimator, loop control,
-centre               launch, delay buffer, one at the block's west side
-top, north 3         over T2's output ports, near the status snapshot's flops there, and
-                     along the middle and east thirds of the output ports
-=========  ========  ===============================================================
+==========  ========  ===============================================================
+level       clusters  where
+==========  ========  ===============================================================
+tile        8         two on each lane's rotator, one on each lane's tone subtraction and
+                      one on each lane's output rounding
+top, west   3         AHB-Lite slave, reset synchronizers, register and status transfer
+top, south  7         register and status transfer, delay loop, feeder, one at x = 173 um
+top,        13        Jones tracker, carrier, CORDIC, tone estimator, loop control,
+centre                launch, delay buffer, one at the block's west side
+top, north  3         over T2's output ports, near the status snapshot's flops there, and
+                      along the middle and east thirds of the output ports
+==========  ========  ===============================================================
 
 .. image:: images/pdm_top_spares.png
-   :alt: Final pdm_top layout of release 2.1, run 027, with the 25 spare clusters of the top and the 8 of each tile framed
+   :alt: Final pdm_top layout of release 2.2, run 031, with the 26 spare clusters of the top and the 8 of each tile framed
 
 .. image:: images/pdm_tile_spares.png
-   :alt: Final pdm_tile layout of release 2.1, run 027, with its 8 spare clusters framed
+   :alt: Final pdm_tile layout of releases 2.1 and 2.2, runs 027 and 031, with its 8 spare clusters framed
 
 The spares are named ``spare_<cluster>_<cell><index>``, so an ECO finds them by name. Their flops
 are on no scan chain and their clocks are tied low, so the chains, the clock tree and the power of
@@ -235,25 +257,25 @@ port      func              shift           setup uncertainty  hold uncertainty
 In shift mode both clock ports carry the 200 MHz shift clock (see Test below).
 
 The arrivals below are counted from the clock pins and taken midway between the early and the
-late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 027).
+late clock, by ``make clock-report-top`` on the final layout with sign-off's parasitics (run 031).
 The tiles' own insertion delay, from their clock pin to their registers, adds 164 ps at SS and
 86 ps at FF (the tile's view, run 027), so the tiles' registers land with the centre's.
 
 ==========================  ================  ================
 pins                        SS (ps)           FF (ps)
 ==========================  ================  ================
-``clk`` registers (6,105)   538.9 to 561.2    292.2 to 307.2
-``clk`` port registers      542.6 to 555.2    295.7 to 307.1
-tile clock pins (8)         366.1 to 376.0    205.6 to 220.9
-SRAM clock pins (8 SRAMs)   423.5 to 599.9    227.8 to 321.5
-``hclk`` registers (217)    320.0 to 326.6    172.4 to 180.6
+``clk`` registers (6,136)   566.7 to 587.8    309.9 to 326.3
+``clk`` port registers      570.9 to 586.7    314.2 to 325.4
+tile clock pins (8)         391.0 to 409.0    218.2 to 237.1
+SRAM clock pins (8 SRAMs)   616.5 to 625.2    332.0 to 339.7
+``hclk`` registers (217)    313.1 to 322.8    165.9 to 177.6
 ==========================  ================  ================
 
-The tile clock pins spread over 9.9 ps at SS and 15.3 ps at FF, against 25 ps. The ECO makes SLVT
-the buffers of the tile pins that it finds late, four of them in run 027. The spread at the ``clk``
-port registers is 6.8 ps at SS and 7.3 ps at FF from their mean, against 47 ps. The worst slew at
-a register's clock pin is 33.4 ps at SS. The clock network draws 3.27 mW at SS and 5.46 mW at FF
-(run 027).
+The tile clock pins spread over 18.0 ps at SS and 18.9 ps at FF, against 25 ps. The ECO makes
+SLVT the buffers of the tile pins that it finds late, three of them in run 031. The spread at the
+``clk`` port registers is 10.4 ps at SS and 8.3 ps at FF from their mean, against 47 ps. The
+worst slew at a register's clock pin is 39.1 ps at SS. The clock network draws 3.33 mW at SS and
+5.55 mW at FF (run 031).
 
 Port budgets
 ------------
@@ -381,19 +403,21 @@ rail     south row, y = 17.2 to 31.2                     north row, y = 65.5 to 
 =======  ==============================================  ==============================================
 
 These positions fix the macro's place against the chip's bumps. Further feed points can only
-lower the drop. On the final layout of release 2.1 sign-off reads (run 027):
+lower the drop. On the final layout of release 2.2 sign-off reads:
 
-=====================================================  ========  ========
-feed                                                   ``VDD``   ``VSS``
-=====================================================  ========  ========
-every group, both rows (``signoff/pdm_top.toml``)      1.17%     1.17%
-every second group of each row, both rows              1.64%     1.70%
-(``signoff/pdm_top_sparse_feed.toml``, drop only)
-=====================================================  ========  ========
+=====================================================  ========  ========  =====
+feed                                                   ``VDD``   ``VSS``   run
+=====================================================  ========  ========  =====
+every group, both rows (``signoff/pdm_top.toml``)      1.12%     1.27%     031
+the least feed (``signoff/pdm_top_sparse_feed.toml``,  1.13%     1.28%     031
+drop only)
+every second group of each row, the least feed of 2.1  1.83%     2.04%     030
+=====================================================  ========  ========  =====
 
-Release 2.0 read 1.22% and 1.20% with every group and 1.74% and 1.89% with the least feed (run
-023). Release 1.2 read 1.05% and 1.16% with every group (run 018), and release 1.1 1.69% and 1.75% with
-the least feed (run 015). Both rows are needed. In a trial of our own on release 1.1's layout,
+Release 2.1 read 1.17% and 1.17% with every group and 1.64% and 1.70% with every second group
+(run 027). Release 2.0 read 1.22% and 1.20% with every group and 1.74% and 1.89% with every second
+group (run 023). Release 1.2 read 1.05% and 1.16% with every group (run 018), and release 1.1 1.69% and 1.75% with
+every second group (run 015). Both rows are needed. In a trial of our own on release 1.1's layout,
 every second ``VSS`` group taken from the north row alone read 3.11%.
 The centre block and its SRAMs draw about 2.7 W/mm2. The 3% limit of
 the specification is shared as 2% at the top and 1% in the tile.
@@ -419,7 +443,7 @@ chains     clock   flops each    polarity             path
 Chain 4 of every tile holds 315 flops and the other four 317. The top's chains are stitched by
 location after placement, so their lengths belong to one layout, and the scan check reads them
 again from every build. The longest chain takes 873 shift cycles, 4.37 us at 200 MHz.
-``make scan-shift-top`` shifted all 48 chains of the final netlist with no failure (run 027).
+``make scan-shift-top`` shifted all 48 chains of the final netlist with no failure (run 031).
 Capture uses the same clocks with ``scan_en`` at 0. No separate capture mode is constrained, and
 no test patterns or fault coverage were produced.
 
@@ -470,25 +494,25 @@ replaces them:
 * The power figure comes from activity without cell delays, so glitch power is left out.
 * Sign-off timed the tiles by their Liberty views. Flat timing of the whole macro, with each
   tile copy's own parasitics, confirmed the result with +28.2 ps of setup at SS in ``func``,
-  inside a tile, and +11.3 ps of hold at FF in both modes (run 027).
+  inside a tile, and +10.4 ps of hold at FF in both modes (run 031).
 
 The kit has no antenna rules and no LVS deck, so antennas were not checked and the layout check
-traced metal to the cells' pins without extracting devices (run 027).
+traced metal to the cells' pins without extracting devices (run 031).
 
 Open
 ----
 
 * The clock tree is the tree builder's, not the planned unloaded trunk with equal branches,
   which lost on insertion delay, clock power and tile-pin skew (run 011).
-* DRC ran the kit's deck on 116 of the die's 580 windows and left 108,236 markers in 14 rules
-  that stock blocks break too, which sign-off does not judge (run 027).
-* Sign-off's proof of the final netlist against the RTL left 659 of 23,977 compare points, in
-  the aligner's products among others, resting on 20,000 random cycles (run 027). The project's
+* DRC ran the kit's deck on 116 of the die's 580 windows and left 107,329 markers in 15 rules
+  that stock blocks break too, which sign-off does not judge (run 031).
+* Sign-off's proof of the final netlist against the RTL left 706 of 24,070 compare points, in
+  the aligner's products among others, resting on 20,000 random cycles (run 031). The project's
   own two proofs, through the top's synthesized netlist, prove the final netlist equal to the RTL
-  in full (run 027).
+  in full (run 031).
 * Of the top's mutants that the bench leaves, mutant 10 is proved unable to act in operation and
   mutant 96, the reset of the update pipeline stuck at 0, is proved unable to act after any reset
-  of the specified length (run 027). The bench catches mutant 29 in the shared array's merge
+  of the specified length (run 031). The bench catches mutant 29 in the shared array's merge
   since release 2.1. The tile's three, which drop the tile's mask of its registered reset by
   ``test_mode``, are caught by the testbench's ``test_mode`` run.
 * No fix uses a spare yet. The rules for joining a spare flop to a clock leaf and a chain

@@ -1,5 +1,5 @@
 Release 2.2: first make signoff and the spare trials
-===================================================
+====================================================
 
 Run 029 is one ``make signoff`` from a clean checkout of commit 104278b with an empty ``build/``,
 beside the locked files, on a machine of 15 cores. It built the mended RTL through both levels,

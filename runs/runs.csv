@@ -29,3 +29,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 028,2026-12-27,both,release,44.7,0.0,11.3,0,0,75038,9782.6,"release 2.1 on run 027's databases with its records (run 027's checkout beside the locked files, sources as a8ace4d, records as 2b0543a): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), lock compared, every figure as recorded, both 2.0 goals met; signoff/pending empty"
 029,2026-12-27,both,signoff,43.7,0.0,12.1,0,0,79555,10098.3,"release 2.2: make signoff from an empty build at 104278b, 93 minutes; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks), 127.38 mW; MAKE SIGNOFF FAILED on top-spares (four status flops 43 to 51 um from a cluster, 26 clusters against 25 planned) and least-feed (VSS 2.015%); spare trials a to d in the work folder (runs/029-release-2.2-make-signoff-first.rst)"
 030,2026-12-27,both,signoff,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.2: make signoff from an empty build at 564aa0d, 99 minutes; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks), 126.90 mW; every own check passes but least-feed (VSS 2.035% with every second group); the phases of that feed and a feed with every group over the centre block read on the same layout (runs/030-release-2.2-make-signoff-second.rst)"
+031,2026-12-27,both,signoff,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.2: make signoff from an empty build at a030fd1, 103 minutes; final DEFs, netlists and GDS as run 030's (tile as run 027's); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) with both 2.0 goals met (58,427 synthesized cells, 126.90 mW); least feed 1.134% / 1.278%; every own check passes; signoff/pending empty: MAKE SIGNOFF PASSED"
