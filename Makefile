@@ -631,6 +631,7 @@ include scripts/clock_report.mk
 include scripts/signoff_inputs.mk
 include scripts/formal.mk
 include scripts/residual_sweep.mk
+include scripts/coef_width.mk
 include eco/eco.mk
 include scripts/equiv_final.mk
 
@@ -642,15 +643,16 @@ CI_JOBS := 4
 CI_COMMANDS := signoff make $(PYTHON) verilator openroad $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
 # The function checks take longest, so the tile's and the top's run in lanes of their own beside the flow,
-# each lane on at most four threads.
-CI_FUNCTION_STEPS := tile-function top-function residual-sweep
+# each lane on at most four threads. The bench's own sweeps share one lane.
+CI_FUNCTION_STEPS := tile-function top-function
+CI_SWEEP_STEPS := residual-sweep coef-width
 CI_FLOW_STEPS := tile-place tile-placed-check tile-placed-bad-input floorplan-check floorplan-bad-input \
 	spares-bad-input equiv-place-tile tile-early tile-views top-synth top-early
 
-.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS))
+.PHONY: ci ci-tools $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_SWEEP_STEPS) $(CI_FLOW_STEPS))
 
 ci:
-	bash scripts/ci_steps.sh $(CI_DIR) $(CI_FUNCTION_STEPS) '$(CI_FLOW_STEPS)'
+	bash scripts/ci_steps.sh $(CI_DIR) $(CI_FUNCTION_STEPS) '$(CI_SWEEP_STEPS)' '$(CI_FLOW_STEPS)'
 
 ci-tools:
 	@missing=0; for command in $(CI_COMMANDS); do \
@@ -670,6 +672,7 @@ ci-top-function:
 	$(call ci_signoff,signoff/$(TOP).toml,$(CI_FUNCTION),top-function)
 
 ci-residual-sweep: residual-sweep residual-sweep-bad-input
+ci-coef-width: coef-width coef-width-bad-input
 
 ci-tile-early: $(TILE_PLACED)
 	$(call ci_signoff,signoff/$(TILE).toml,--early $(TILE_PLACED_DEF),tile-early)

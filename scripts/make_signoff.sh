@@ -90,6 +90,7 @@ fi
 wait $proof_job
 step mutant-sweep mutant-sweep make "${make_args[@]}" mutant-sweep
 step residual-sweep residual-sweep make "${make_args[@]}" residual-sweep
+step coef-width coef-width make "${make_args[@]}" coef-width
 step mutant-tone-proof mutant-tone-proof make "${make_args[@]}" mutant-tone-proof
 
 minutes=$(( ($(date +%s) - start + 59) / 60 ))
