@@ -8,14 +8,27 @@ test ports are on the west edge. Functions, ports and registers are specified in
 Clarence-PDM specification and the Clarence-PDM interface. Every figure below names the run
 that measured it, as listed in ``runs/``.
 
-These notes describe release 2.2, which is release 2.1 with four faults at the sample ports
-mended. Pins, pin order, outline and register map are those of 2.1, so 2.2 drops in for it, but
-the sample ports behave as the Clarence-PDM interface now states: valid words after a compute
-reset carry zeros until the first update, every valid word has the tone removed at its own phase,
-and no valid word after an acquisition comes from another offset. The least feed that the chip's
-grid must supply is narrower (Supply model). Both levels of 2.2 pass the sign-off command and the
-checks of the project's own from one ``make signoff`` run on a clean checkout (run 031). Figures of
-the top name run 031 where 2.2 changes them, and otherwise the run that measured them.
+These notes describe release 2.3. It differs from release 2.2 only in the scale of the residual
+at a ``COEF_WIDTH`` below 11, and the macro is built at 11, where the netlists and layouts of both
+levels are those of 2.2 byte for byte. Release 2.2 is release 2.1 with four faults at the sample
+ports mended. Pins, pin order, outline and register map are those of 2.1, so 2.3 drops in for
+either, but the sample ports behave as the Clarence-PDM interface now states: valid words after a
+compute reset carry zeros until the first update, every valid word has the tone removed at its
+own phase, and no valid word after an acquisition comes from another offset. The least feed that
+the chip's grid must supply is narrower than 2.1's (Supply model). Both levels of 2.3 pass the
+sign-off command and the checks of the project's own from one ``make signoff`` run on a clean
+checkout (run 032). Figures of the top name run 031 or 032 where 2.2 changed them, and otherwise
+the run that measured them. Runs 031 and 032 read the same layouts.
+
+Release 2.3
+-----------
+
+At ``COEF_WIDTH`` 8, 9 and 10 the residual that ``PHASE[31:16]`` shows and the drift alarm
+compares with ``DRIFT_LIMIT`` now has the scale that the Clarence-PDM interface gives, in sample
+LSBs. At ``COEF_WIDTH`` 11, the width of the delivered macro, nothing changes: the final DEF,
+netlist and GDS of both levels equal those of 2.2 (``runs/032-final.sha256``), and so do the pin
+tables and the timing models. Only a macro built at a narrower width behaves differently from
+2.2, where the residual of 2.2 read ``2**(11 - COEF_WIDTH)`` times too small.
 
 Release 2.2
 -----------
@@ -76,10 +89,10 @@ top, north  3         over T2's output ports, near the status snapshot's flops t
 ==========  ========  ===============================================================
 
 .. image:: images/pdm_top_spares.png
-   :alt: Final pdm_top layout of release 2.2, run 031, with the 26 spare clusters of the top and the 8 of each tile framed
+   :alt: Final pdm_top layout of releases 2.2 and 2.3, runs 031 and 032, with the 26 spare clusters of the top and the 8 of each tile framed
 
 .. image:: images/pdm_tile_spares.png
-   :alt: Final pdm_tile layout of releases 2.1 and 2.2, runs 027 and 031, with its 8 spare clusters framed
+   :alt: Final pdm_tile layout of releases 2.1 to 2.3, runs 027, 031 and 032, with its 8 spare clusters framed
 
 The spares are named ``spare_<cluster>_<cell><index>``, so an ECO finds them by name. Their flops
 are on no scan chain and their clocks are tied low, so the chains, the clock tree and the power of

@@ -31,3 +31,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,n
 030,2026-12-27,both,signoff,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.2: make signoff from an empty build at 564aa0d, 99 minutes; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks), 126.90 mW; every own check passes but least-feed (VSS 2.035% with every second group); the phases of that feed and a feed with every group over the centre block read on the same layout (runs/030-release-2.2-make-signoff-second.rst)"
 031,2026-12-27,both,signoff,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.2: make signoff from an empty build at a030fd1, 103 minutes; final DEFs, netlists and GDS as run 030's (tile as run 027's); SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) with both 2.0 goals met (58,427 synthesized cells, 126.90 mW); least feed 1.134% / 1.278%; every own check passes; signoff/pending empty: MAKE SIGNOFF PASSED"
 032,2026-12-27,both,signoff,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.3: make signoff from an empty build at fa2d2b5, 85 minutes; top netlist and final DEFs, netlists and GDS of both levels as run 031's; SIGNOFF PASS on pdm_tile (27 checks) and pdm_top (29 checks) with both 2.0 goals met (58,427 synthesized cells, 126.90 mW); coef-width passes 18 runs at COEF_WIDTH 8 to 11; every own check passes; signoff/pending empty: MAKE SIGNOFF PASSED"
+033,2026-12-27,both,release,45.6,0.0,10.4,0,0,78169,9930.3,"release 2.3 on run 032's databases with its records (run 032's checkout beside the locked files, sources and records as fa2d2b5): signoff --release gives SIGNOFF PASS on pdm_tile (28 checks) and pdm_top (30 checks), lock compared, every figure as recorded, both 2.0 goals met; signoff/pending empty"
